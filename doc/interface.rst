@@ -1,0 +1,377 @@
+Channelizer interface
+=====================
+
+This document says what a user of the channelizer sees at its ports: the
+sample stream in, the slot stream out, the pass-through bus with its remap
+packets, the resets and the test ports. It is written to be verified from.
+The arithmetic behind the slot samples is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - clk_sample
+     - in
+     - 1
+     -
+     - north
+     - sample clock, 136 MHz
+   * - rst_sample_n
+     - in
+     - 1
+     - async
+     - north
+     - sample-domain reset, active low
+   * - in_valid
+     - in
+     - 1
+     - clk_sample
+     - north
+     - a sample is on in_i and in_q
+   * - in_frame
+     - in
+     - 1
+     - clk_sample
+     - north
+     - with in_valid: first sample of an even frame
+   * - in_i, in_q
+     - in
+     - 12 each
+     - clk_sample
+     - north
+     - sample, two's complement
+   * - out_valid
+     - out
+     - 1
+     - clk_sample
+     - south
+     - the slot sample on out_i and out_q is part of a valid frame
+   * - out_frame
+     - out
+     - 1
+     - clk_sample
+     - south
+     - with out_valid: slot 0 of a frame
+   * - out_slot
+     - out
+     - 5
+     - clk_sample
+     - south
+     - slot number of the sample
+   * - out_i, out_q
+     - out
+     - 16 each
+     - clk_sample
+     - south
+     - slot sample, two's complement
+   * - evt_frame_slip
+     - out
+     - 1
+     - clk_sample
+     - south
+     - one-cycle pulse on a loss of frame alignment
+   * - clk_fabric
+     - in
+     - 1
+     -
+     - west
+     - fabric clock, 100 MHz, asynchronous to clk_sample
+   * - rst_fabric_n
+     - in
+     - 1
+     - async
+     - west
+     - fabric-domain reset, active low
+   * - bus_in
+     - in
+     - 136
+     - clk_fabric
+     - west
+     - pass-through bus from the demodulators
+   * - bus_out
+     - out
+     - 136
+     - clk_fabric
+     - east
+     - pass-through bus to the router
+   * - beam_id
+     - in
+     - 3
+     - clk_fabric
+     - west
+     - this block's beam number, a static strap
+   * - evt_config_drop
+     - out
+     - 1
+     - clk_fabric
+     - east
+     - one-cycle pulse for each remap packet dropped or rejected
+   * - scan_en
+     - in
+     - 1
+     -
+     - north
+     - scan shift enable, 0 in functional use
+   * - test_mode
+     - in
+     - 1
+     -
+     - north
+     - test mode, 0 in functional use
+   * - scan_in
+     - in
+     - 8
+     -
+     - north
+     - scan chain inputs (chains 0 to 5 on clk_sample, 6 and 7 on clk_fabric)
+   * - scan_out
+     - out
+     - 8
+     -
+     - north
+     - scan chain outputs
+
+Every input is expected to be driven like an sg13g2_buf_4 and every output
+to see 20 fF. The budgets in functional mode are an input delay of 2.9 ns on
+in_*, an output delay of 3.3 ns on out_* and the event outputs, and 5.0 ns on
+bus_in, bus_out and beam_id, each against its own clock.
+
+Sample input
+------------
+
+One sample arrives in every second cycle of clk_sample, with in_valid high.
+in_frame is high together with in_valid on the first sample of every even
+frame, so on every 32nd sample. A frame is 16 samples. Counting samples from a
+strobe (sample 0), frame ``m`` holds samples ``16m`` to ``16m + 15``, and
+frames that start with a strobe are even.
+
+After a reset the block hunts for a strobe. The first sample with in_valid and
+in_frame becomes sample 0 and the block is aligned. From then on it expects a
+sample in exactly every second cycle, on the same cycle parity as sample 0,
+and a strobe on exactly every 32nd sample. Any deviation is a slip, and
+evt_frame_slip pulses high for one cycle:
+
+* A strobe where none is expected (on another sample, or on the wrong cycle
+  parity) realigns the block at once: that sample becomes sample 0.
+* A sample in an unexpected cycle, a missing sample, or a missing strobe makes
+  the block hunt again. No further slip is reported while it hunts, and the
+  next strobe aligns it.
+
+Either way the warm-up starts again (see below): the output stream stops and
+resumes after a fixed time. The active map is kept.
+
+Slot output
+-----------
+
+The block emits one slot sample in every cycle of clk_sample, never stalled.
+An output frame is 32 consecutive cycles with out_slot running from 0 to 31
+and out_frame high with slot 0. Output frame ``f`` contains, in slot ``s``,
+the bin that the active map sends to slot ``s`` with delay ``d`` from input
+frame ``f - d``, negated where the bin was moved by an odd number of slots
+and ``f - d`` is odd. A slot that no bin wrote carries zero. When two bins are
+mapped to one entry, the later input frame wins, and within one input frame
+the bin that comes later in bit-reversed order (0, 16, 8, 24, 4 and so on).
+
+While out_valid is low, out_frame, out_slot, out_i and out_q are all zero.
+
+Warm-up
+  After a sample reset or a realignment, out_valid stays low until output
+  frame 16 counted from the aligning strobe's frame 0. From then on it stays
+  high until the next reset or slip. Input frames 0 to 6 never reach the
+  output, because their windows reach back before sample 0.
+
+Latency
+  With all delays at zero, slot 0 of output frame ``m`` is on the outputs a
+  fixed number of cycles after sample ``16m + 15`` was on the inputs. The
+  number is the same for every frame and at most 88 cycles. The testbench
+  measures it in every run.
+
+Pass-through bus
+----------------
+
+Every word on bus_in appears unchanged on bus_out exactly two clk_fabric
+cycles later. The block never holds, drops or alters a bus word. While
+rst_fabric_n is low both stages are cleared, so bus_out is zero until two
+words have passed after the reset ends.
+
+Remap packets
+-------------
+
+The block copies off the bus every word that is a remap for its beam:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 135
+     - valid
+   * - 134:132
+     - beam, compared with beam_id
+   * - 131:128
+     - type, 1 for a remap
+   * - 127:123
+     - first bin of the carrier
+   * - 122:119
+     - delay in frames, 0 to 14
+   * - 118:96
+     - not used
+   * - 95:0
+     - fragments 0 to 7, fragment ``k`` in bits ``12k + 11`` to ``12k``
+
+.. list-table:: Fragment
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11
+     - used
+   * - 10
+     - drop
+   * - 9:5
+     - length minus one
+   * - 4:0
+     - first slot
+
+The fragments are taken in order. Each used fragment covers the next
+``length`` bins, counted modulo 32, starting at the first bin for fragment 0
+and after the bins of the previous used fragment otherwise. An unused fragment
+covers nothing. Bin ``first + i`` of a fragment goes to slot
+``first slot + i`` modulo 32, with the packet's delay. A drop fragment
+disables its bins. A bin covered twice takes the later fragment, and a bin
+covered by two packets applied together takes the later packet. Bins that a
+packet does not cover keep their mapping.
+
+Example: first bin 9, delay 0, fragment 0 used with length 2 and first slot
+6, fragment 1 used with length 3 and first slot 20, the rest unused. Bins 9
+and 10 go to slots 6 and 7 (an odd shift, so they are negated on odd frames)
+and bins 11 to 13 go to slots 20 to 22 (also an odd shift).
+
+Acceptance
+  A word is a remap for this beam when valid is 1, beam equals beam_id and
+  type is 1. Other words are ignored. A remap with delay 15 is rejected. A
+  remap that arrives while the FIFO is full, or while the FIFO is being
+  flushed after a reset of either domain, is dropped. A rejected or dropped
+  remap makes evt_config_drop pulse high for one clk_fabric cycle, two cycles
+  after the word was on bus_in.
+
+Rate
+  The FIFO holds eight packets and the block expands four per frame (32
+  sample cycles). It accepts bursts of eight back-to-back remaps for its beam,
+  and on average one remap in every eight fabric cycles.
+
+Apply time
+  Each remap is applied at one input-frame boundary, the same for all its
+  bins. A remap is expanded in the sample domain eight cycles after it leaves
+  the FIFO; remaps expanded before the boundary of input frame ``M - 1`` are
+  applied at the boundary of input frame ``M``. The exact cycle counts from a
+  word on bus_in to its boundary, and from the boundary to the output stream,
+  are given in the table under "Timing constants".
+
+Common start
+  A carrier moves at one boundary of the output frames. For a remap applied
+  at input frame ``M`` with delay ``d``, all its bins write their new entries
+  from output frame ``F = M + max(d, R)`` on, where ``R`` counts the output
+  frames, from ``M`` on, that already hold an entry written by one of the
+  remap's bins or written into one of its target slots. Frames between carry
+  nothing from these bins. So a raised delay leaves a gap, a lowered delay
+  holds the new entries back until the old ones have been read, and a carrier
+  moving into slots that another carrier is leaving waits until those slots
+  are drained.
+
+Example: bins 0 to 3 at delay 0 and bins 4 to 7 at delay 10. One remap at
+frame 100 makes bins 0 to 7 one carrier in slots 8 to 15 at delay 0. All
+eight bins appear in slots 8 to 15 from output frame 110. Bins 0 to 3 are in
+their old slots up to frame 99, and bins 4 to 7 up to frame 109.
+
+Timing constants
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Cycles
+   * - latency, sample ``16m + 15`` on in_* to slot 0 of output frame ``m`` on out_*
+     - to be measured
+   * - switch boundary of input frame ``m + 1`` before slot 0 of output frame ``m`` on out_*
+     - to be set by the RTL
+   * - remap on bus_in to remap expanded in the sample domain
+     - to be set by the RTL
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously in their
+own domain, two clock edges after the port rises. Both clocks are expected to
+run while a reset is asserted. No port accepts a transfer while the logic
+behind it is in reset.
+
+Sample reset alone
+  The data path, the active map (back to identity), any remap not yet applied
+  and the alignment are cleared, and out_valid falls. The FIFO is flushed. The
+  bus keeps passing words, and remaps for this beam that arrive before the
+  FIFO's write side has seen the end of the flush are dropped with
+  evt_config_drop. In the first cycle after the reset ends, the block hunts for
+  a strobe and accepts a sample with in_frame as sample 0.
+
+Fabric reset alone
+  Both bus stages are cleared and evt_config_drop is low. The FIFO is flushed,
+  with its remaps lost. The active map, remaps already expanded and the data
+  path are not touched, and the slot stream goes on. In the first fabric cycle
+  after the reset ends, bus_in is taken into stage one; remaps for this beam
+  are dropped with evt_config_drop until the flush handshake has finished.
+
+Remap FIFO
+  The FIFO pointers have no asynchronous reset. On a reset of either domain,
+  pushes and pops stop, the read side clears its pointer and acknowledges,
+  the write side then clears its pointer, and both resume once the resets
+  have ended and each side has seen the other's pointer at zero. A reset in
+  one domain therefore never lets the other domain pop a stale word or lose
+  track of the pointers.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two bins on one queue entry (same slot and output frame)
+     - the later input frame is kept, and within one frame the later bin in
+       bit-reversed order; its tag goes with it
+   * - the reader's clear and a write on the same entry in the same cycle
+     - the clear is dropped and the write stands
+   * - a remap that becomes ready just as a boundary passes
+     - it joins the batch of the following boundary
+   * - several remaps in one batch covering the same bin
+     - the later remap wins for that bin
+   * - two carriers mapped to the same slot
+     - both write it, and the collision rule above decides each entry
+   * - a full FIFO
+     - the remap is dropped and evt_config_drop pulses
+   * - delay 15
+     - the remap is rejected and evt_config_drop pulses
+   * - a remap during a flush of the FIFO
+     - the remap is dropped and evt_config_drop pulses
+   * - a reset of either domain with remaps in the FIFO
+     - they are lost; remaps already expanded are applied (fabric reset) or
+       dropped (sample reset)
+
+Test ports
+----------
+
+In functional use scan_en and test_mode are held at 0. In scan shift both are
+1, both clocks run at 25 MHz, the reset synchronizers pass the reset ports
+through and every clock gate is open. There are eight chains, 0 to 5 on
+clk_sample and 6 and 7 on clk_fabric, each from scan_in[n] to scan_out[n].
+The SRAM macros are disabled while scan_en is high.
