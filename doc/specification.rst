@@ -3,51 +3,22 @@ Uplink channelizer specification
 
 The channelizer takes one beam's 68 Msps complex stream, splits it into 32
 overlapping subchannels of 2.125 MHz, and writes each subchannel into any of
-32 output slots, up to 14 frames later. It is one flat hard block in IHP
-SG13G2 (level ``channelizer``), clocked at 136 MHz, with six two-port 256x32
-SRAM macros (RM_IHPSG13_2P_256x32_c2_bm_bist) and about 31,000 cells. The
-processor places eight copies, one per beam, so everything that differs
-between beams arrives on ports.
+32 output slots, up to 14 frames later. This is what lets the downlink pack
+carriers without gaps. A carrier can be split across slots that are not
+adjacent, or rebuilt from fragments, and there is no phase step at the seams.
+
+The block is one flat hard block in IHP SG13G2 (level ``channelizer``),
+clocked at 136 MHz, with six two-port 256x32 SRAM macros
+(RM_IHPSG13_2P_256x32_c2_bm_bist) and about 31,000 cells. The processor
+places eight copies, one per beam, so everything that differs between beams
+arrives on ports.
 
 Data runs north to south. Samples enter on the north edge, fill the tap
 history, pass the polyphase filter and the 32-point transform in the middle of
 the die, and leave through the fragment queues on the south edge. The
-configuration bus crosses the die west to east.
-
-The ports, the packet format and every case where requests meet are given in
-the interface specification. This document gives the arithmetic, the
-schedule, the units and the physical plan.
-
-Clocks and modes
-----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Period
-     - Setup / hold uncertainty
-     - Drives
-   * - clk_sample
-     - 7.35 ns
-     - 0.22 / 0.05 ns
-     - the data path, the six macros, the read side of the remap FIFO
-   * - clk_fabric
-     - 10.0 ns
-     - 0.30 / 0.05 ns
-     - both bus stages, the packet snoop, the write side of the remap FIFO
-
-The clocks are asynchronous to each other. The only crossings are the remap
-FIFO, its flush handshake and the two reset copies. Timing is signed off at
-the slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with
-5% early and late derates.
-
-There are two modes. In ``func`` scan_en and test_mode are 0. In ``shift``
-both clocks run at 25 MHz, scan_en and test_mode are 1, the reset
-synchronizers pass the reset ports straight through and every clock gate is
-open. There are eight scan chains: chains 0 to 5 on clk_sample and chains 6
-and 7 on clk_fabric. A chain never leaves its clock domain, so no lockup
-latches are needed, and no chain ends on the first stage of a synchronizer.
+configuration bus crosses the die west to east, and the block only copies its
+own remap packets off it. What is seen at the ports, with the packet format
+and every case where requests meet, is specified in "Channelizer interface".
 
 Number formats and rounding
 ---------------------------
@@ -56,9 +27,10 @@ All data are two's complement integers. Every rounding step is
 round-to-nearest with ties to even, followed by saturation to the output
 width. For an integer ``v`` and a shift ``s`` we write ``rne(v, s)`` for
 ``v / 2**s`` rounded to nearest, ties to even, and ``sat(v, w)`` for ``v``
-clipped to ``[-2**(w-1), 2**(w-1) - 1]``. A rounding step that can overflow is
-marked below. The reference model (``model/channelizer_model.py``) is the
-bit-exact statement of everything in this section.
+clipped to ``[-2**(w-1), 2**(w-1) - 1]``. Four steps can overflow, and each is
+marked where it is defined below: the filter's rounding to 16 bits, every
+halving butterfly, the twiddle multiply and the reader's negation. The
+reference model is the bit-exact statement of this arithmetic.
 
 Frame timing
 ------------
@@ -69,14 +41,34 @@ cycle, never stalled. in_frame marks the first sample of every even frame, so
 it is high on every 32nd sample. Samples are numbered from such a strobe
 (sample 0), and frame ``m`` holds samples ``16m`` to ``16m + 15``. The parity
 of ``m`` is therefore fixed by the outside world, not by the moment the block
-left reset.
+left reset. This matters because the reader's sign correction depends on it.
 
 A single frame-phase counter in the sample input, 64 cycles long, is aligned
 to in_frame. Every unit runs at a fixed offset from it, so the latency is the
 same for every frame. Copies of the counter and of the bin index feed the
-coefficient, twiddle and map selects; each copy is a register named
-``frame_phase*`` or ``bin_index*``, kept from merging in synthesis and planned
-for at most 15 functional loads (scan stitching adds one).
+coefficient, twiddle and map selects, which are spread across the die. Each
+copy is a register named ``frame_phase*`` or ``bin_index*`` and is kept from
+merging in synthesis. No copy may drive more than 16 cell inputs in the
+routed database, counted through buffers and inverters. Scan stitching adds
+the next flip-flop's scan input, so each copy is planned for at most 15
+functional loads.
+
+Tap history
+-----------
+
+The history holds the last 256 samples in each of its four macros, one macro
+per tap. A word holds one sample, I in bits 23:12 and Q in bits 11:0, with
+bits 31:24 written as zero. Every macro gets the same write on port A, at the
+sample count modulo 256, in every second cycle. Port B of each macro reads the
+sample that its tap needs for one branch in every cycle. The newest sample is
+never read in the cycle in which it is written, because the macro leaves a
+read of an address that is being written undefined.
+
+The number of taps per branch (TAPS) is the parameter that moves the size
+most. Three to six are accepted, and each tap adds one history macro and one
+multiplier per part, while throughput and the schedule stay the same. TAPS is
+4, because the block's size is both its cells and its six macros, and only
+four taps give six macros.
 
 Polyphase filter
 ----------------
@@ -91,15 +83,14 @@ branches:
 for ``p = 0 .. 31``, separately for I and Q. The products are 12 by 14 bits
 and the sum is exact. The rounding can saturate at full-scale inputs. The
 coefficients are a 128-tap windowed sinc (Kaiser window, beta 8) with its
--6 dB point at half the bin spacing, scaled so that its peak is 8191. They
-are generated by ``model/tables.py``, which also writes the RTL's constant
-package. A full-scale input tone at a bin centre comes out of the transform
-near 16-bit full scale.
+-6 dB point at half the bin spacing, scaled so that its peak is 8191. A
+full-scale input tone at a bin centre comes out of the transform near 16-bit
+full scale.
 
 The filter takes branches in the order ``p = 0 .. 31``, one per cycle. Branch
 31 needs the newest sample of the window, so the filter can start long before
 the window is complete and take branch 31 a fixed few cycles after that
-sample is written.
+sample is written. This is what keeps the latency well inside its bound.
 
 Transform
 ---------
@@ -113,14 +104,14 @@ apart. For a pair ``(a, b)`` at offset ``j`` within its group of ``2L``:
 * upper output ``h(a + b)``
 * lower output ``r_s(h(a - b), j)``
 
-where ``h(z) = sat(rne(z, 1), 16)`` on each part (this can overflow: 32767
-and -32768 give 32767.5, which rounds to 32768 and saturates to 32767).
+where ``h(z) = sat(rne(z, 1), 16)`` on each part. This can overflow, because
+32767 and -32768 give 32767.5, which rounds to 32768 and saturates to 32767.
 
 The rotation ``r_s`` multiplies by ``W**(j * 2**(s-1))``. At ``j = 0`` it is
-bypassed. In stages 1 to 3 every other ``j`` uses one of the three twiddle
-multipliers: with the table entry ``(cr, ci)`` for the exponent ``e``,
-``cr = round(2048 cos(2 pi e / 32))`` and ``ci = round(-2048 sin(2 pi e / 32))``
-(12 bits, no entry reaches +2048),
+bypassed. In stages 1 to 3 every non-zero ``j`` is rotated with the twiddle
+table. With the table entry ``(cr, ci)`` for the exponent ``e``,
+``cr = round(2048 cos(2 pi e / 32))`` and
+``ci = round(-2048 sin(2 pi e / 32))`` (12 bits, no entry reaches +2048),
 
 ``re = sat(rne(a_re * cr - a_im * ci, 11), 16)``,
 ``im = sat(rne(a_re * ci + a_im * cr, 11), 16)``.
@@ -132,7 +123,7 @@ bins leave in the order 0, 16, 8, 24, 4, 20 and so on.
 
 No circular shift is applied to the window, so bin ``k`` of frame ``m``
 carries the phase factor ``(-1)**(k m)`` against a time-aligned reference.
-The reassembly reader undoes the difference for moved bins (see below).
+The reassembly reader undoes the difference for moved bins.
 
 Subchannel switch and the active map
 ------------------------------------
@@ -164,36 +155,32 @@ beside the macros, one row of 16 per slot.
 
 The reader drains output frame ``f`` slot by slot, 0 to 31, one slot per
 cycle. It reads slot 0 of frame ``f`` in the cycle after the switch writes the
-last bin of input frame ``f``, and finishes before any bin of input frame
-``f + 1`` can reach frame ``f + 16``. That ordering is what lets delays of 0 to
-14 share 16 entries. An entry that no bin wrote reads as zero. A clear that
-meets a write to the same entry in the same cycle is dropped, so the write
-stands.
+last bin of input frame ``f``. While it drains frame ``f``, the switch writes
+input frame ``f + 1``, whose bins reach at most frame ``f + 15`` because the
+largest delay is 14. The entries of frame ``f`` are next written for frame
+``f + 16``, by input frame ``f + 2`` at the earliest. That ordering is what
+lets delays of 0 to 14 share 16 entries. An entry that no bin wrote reads as
+zero. A clear that meets a write to the same entry in the same cycle is
+dropped, so the write stands.
 
 A tagged entry is negated on its way out, with ``-(-32768)`` saturated to
-32767. Because the tag carries the parity of the input frame, a common delay
-only moves whole frames in time and never changes the relative sign of
-fragments of one carrier.
+32767. The reader negates every tagged entry, whatever the parity of the
+output frame. Because the tag carries the parity of the input frame, a common
+delay only moves whole frames in time and never changes the relative sign of
+the fragments of one carrier.
 
-Warm-up
--------
-
-SRAM contents are unknown after reset. After a sample reset or a
-realignment (see the interface specification) the block waits for the next
-in_frame strobe, which becomes sample 0 of frame 0. The switch writes no bin
-of frames 0 to 6, whose windows reach back before sample 0, so frame 7 is the
-first one written. The reader starts with output frame 0, drains and clears
-every entry, and keeps out_valid low with all outputs zero until it has
-cleared every entry once. Output frame 16 is the first valid one. Both counts
-are fixed, so the first valid frame comes at a fixed time after the strobe.
+For example, a carrier rebuilt from bins 4 and 5 in slots 4 and 5 (shift 0)
+and bins 9 and 10 in slots 6 and 7 (an odd shift) keeps its phase across the
+seam at slots 5 and 6 for every delay. If the reader negated tagged entries on
+odd output frames instead, every odd delay would put a 180-degree step there.
 
 Configuration
 -------------
 
-A remap packet is one bus word for this beam (format in the interface
-specification). It is copied off the bus, crosses into the sample domain
-through an eight-entry FIFO, and is applied at a single input-frame boundary
-of the switch.
+A remap packet is one bus word for this beam (format in "Channelizer
+interface", section "Remap packets"). It is copied off the bus, crosses into
+the sample domain through an eight-entry FIFO, and is applied at a single
+input-frame boundary of the switch.
 
 Expansion
   The loader pops one packet at a time and spends exactly eight cycles on it,
@@ -209,11 +196,13 @@ Batches
   goes on meanwhile in a second shadow.
 
 Records
-  For every bin and every slot the switch keeps a record: how many output
-  frames from the current input frame onwards already hold an entry that the
-  bin wrote, or that was written into the slot. A write of input frame
-  ``m`` at delay ``d`` leaves ``d`` such frames at the start of frame
-  ``m + 1``, and every record falls by one (to zero at least) per frame.
+  For every bin and every slot the switch keeps a record of how far ahead
+  entries are already queued. The record is the number of output frames,
+  counted from the current input frame, up to and including the last frame
+  that holds an entry written by the bin (for a bin) or written into the slot
+  (for a slot). A write of input frame ``m`` at delay ``d`` makes the record at
+  least ``d`` at the start of frame ``m + 1``, and every record falls by one
+  per frame, down to zero.
 
 Common start
   A packet applied at frame ``M`` with delay ``d`` gets the common start
@@ -226,33 +215,24 @@ Common start
   and the new entries. A lowered one holds the new entries back until the old
   ones have been read.
 
-A drop fragment disables its bins; they take part in the common start like
-the others. Bins that no packet of the batch touches keep their entries.
+A drop fragment disables its bins, and they take part in the common start
+like the others. Bins that no packet of the batch touches keep their entries.
 
-Resets
-------
-
-rst_sample_n and rst_fabric_n are asserted asynchronously and released
-through a two-stage synchronizer in their own domain. The clocks are expected
-to run while a reset is asserted.
-
-A sample reset clears the data path, restores the identity map, drops any
-batch, clears the records and hold-off counts, and restarts the warm-up. The
-bus keeps passing words. A fabric reset clears both bus stages, so bus_out is
-zero until two words have passed, and leaves the map and the data path alone.
-Either reset empties the remap FIFO on both sides through a flush handshake
-(interface specification, "Remap FIFO"): pushes and pops stop, the read side
-clears its pointer and acknowledges, only then the write side clears its
-pointer, and both sides resume once the other side's pointer is known to be
-zero. The FIFO pointers have no asynchronous reset, so a reset can never
-change a Gray pointer in the middle of the other domain's cycle.
+Two examples show why the start is common and why slots have records too.
+Bins 0 to 3 at delay 0 and bins 4 to 7 at delay 10, joined into one carrier at
+delay 0, would otherwise leave ten output frames with half the carrier in its
+new slots. And if carrier A at delay 10 leaves slots 0 to 3 while carrier B at
+delay 0 moves into slots 2 and 3 in the same batch, applied at frame 200, A's
+entries in slots 2 and 3 run to output frame 209. The slot records are 10, so
+B starts at frame 210 instead of overwriting them.
 
 Latency
 -------
 
 Latency runs from the cycle in which the window's last sample (``16m + 15``)
 is on in_i and in_q to the cycle in which slot 0 of output frame ``m`` is on
-out_i and out_q, with all delays at zero. The bound is 88 cycles.
+out_i and out_q, with all delays at zero. The bound is 88 cycles, and the
+latency must be the same for every frame.
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +258,50 @@ out_i and out_q, with all delays at zero. The bound is 88 cycles.
    * - total, against a bound of 88
      - 60
 
+That leaves 28 cycles for stages that timing closure may still need, mainly
+in the multipliers. The measured figure goes into "Channelizer interface",
+section "Timing constants".
+
+Warm-up
+-------
+
+SRAM contents are unknown after reset. After a sample reset or a
+realignment (see "Channelizer interface", section "Sample input") the block
+waits for the next in_frame strobe, which becomes sample 0 of frame 0. The
+switch writes no bin of frames 0 to 6, whose windows reach back before
+sample 0, so frame 7 is the first one written. The reader starts with output
+frame 0, drains and clears every entry, and keeps out_valid low with all
+outputs zero until it has cleared every entry once. Output frame 16 is the
+first valid one. Both counts are fixed, so the first valid frame comes at a
+fixed time after the strobe.
+
+Resets
+------
+
+rst_sample_n and rst_fabric_n are asserted asynchronously and released
+through a two-stage synchronizer in their own domain. The clocks are expected
+to run while a reset is asserted.
+
+A sample reset clears the data path, restores the identity map, drops any
+batch, clears the records and hold-off counts, and restarts the warm-up. The
+bus keeps passing words. A fabric reset clears both bus stages, so bus_out is
+zero until two words have passed, and leaves the map and the data path alone.
+
+Either reset empties the remap FIFO on both sides through a flush handshake
+("Channelizer interface", section "Resets"). Pushes and pops stop, the read
+side clears its pointer and acknowledges, only then the write side clears its
+pointer, and both sides resume once the other side's pointer is known to be
+zero. The FIFO pointers have no asynchronous reset, so a reset can never
+change a Gray pointer in the middle of the other domain's cycle. This is not
+a formality. With both pointers at 5 (Gray 0111), an asynchronously cleared
+write pointer can reach the sample side before the reset does, and the loader
+then takes the difference for new entries and applies an old packet.
+
+A remap for this beam that arrives while the write side is flushing is
+dropped, and evt_config_drop pulses. That logic sits in the fabric domain,
+outside the sample reset, so a remap sent just after a sample reset is never
+lost without an event.
+
 Units
 -----
 
@@ -286,28 +310,370 @@ Units
 
    * - Module
      - Job
+     - Cells (estimate)
    * - channelizer
      - top level: units, reset synchronizers, clock gates
+     -
    * - sample_input
      - registers in_*, keeps the frame phase, checks alignment, writes each
        sample to every history macro
+     - 300
    * - tap_history
      - one macro per tap, written on port A, read on port B for that tap
+     - 600
    * - polyphase_filter
      - four taps per branch against the constant prototype, rounded to 16 bits
+     - 7,500
    * - streaming_fft
-     - five halving radix-2 stages, three twiddle multipliers
+     - five halving radix-2 stages and their rotations
+     - 14,000
    * - subchannel_switch
      - active map, records, hold-off counts, queue writes and tags
+     - 1,500
    * - fragment_queue
      - the two queue macros and the tag array
+     - 1,500
    * - reassembly_reader
      - drains and clears the queue, negates tagged entries, drives out_*
+     - 400
    * - passthrough_bus
      - two fabric register stages, snoop of stage one, evt_config_drop
+     - 500
    * - remap_crossing
      - eight-entry asynchronous FIFO with Gray pointers and its flush handshake
+     - 1,800
    * - remap_loader
      - expansion into the shadow maps, batches and common starts
+     - 1,800
    * - sram_2p_256x32, clock_gate, reset_sync, bit_sync
      - the only places where kit cells and macros are instantiated
+     - 300
+
+The estimates add up to about 30,000 cells before scan and the clock tree.
+The first synthesis counts the cells. Where the count is off 31,000, the
+planned size is corrected, never padded or cut.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Drives
+   * - clk_sample
+     - 7.35 ns
+     - 0.22 / 0.05 ns
+     - the data path, the six macros, the read side of the remap FIFO
+   * - clk_fabric
+     - 10.0 ns
+     - 0.30 / 0.05 ns
+     - both bus stages, the packet snoop, the write side of the remap FIFO,
+       evt_config_drop
+
+The clocks are asynchronous to each other. Setup and hold are signed off at
+the slow corner (1.08 V, 125 C) and at the fast corner, with 5% early and late
+derates and extracted parasitics.
+
+The only crossings are the remap FIFO, its flush handshake and the two reset
+copies. Each crossing is bounded by set_max_delay of one sample period
+(7.35 ns) with the hold check removed, which keeps the skew between the bits
+of a Gray pointer below one period of either clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Synchronizer
+   * - FIFO write pointer, 4-bit Gray
+     - clk_fabric, clk_sample
+     - bit_sync on each bit
+   * - FIFO read pointer, 4-bit Gray
+     - clk_sample, clk_fabric
+     - bit_sync on each bit
+   * - FIFO payload words
+     - clk_fabric, clk_sample
+     - none, read only behind the synchronized write pointer
+   * - flush request and acknowledge
+     - both ways
+     - bit_sync
+   * - reset copies
+     - each domain into the other
+     - bit_sync
+
+State that is held between frames is clocked through clock gates
+(clock_gate, the kit's latch-based sg13g2_slgcp_1). These are the active map,
+both shadow maps, the FIFO words, the loader's packet register and the tag
+rows. The input stage loads in every second cycle and is gated too. Each
+macro's memory enable is low in every cycle without an access and while
+scan_en is high. We gate from the first RTL because the clock tree and the
+flip-flops dominate the power once combinational toggling is cut, as the
+measurements in "An All-digital 8.6-nJ/Frame 65-nm Tsetlin Machine Image
+Classification Accelerator" (Section V) show.
+
+Each clock gets its own tree, built after placement with no buffer driving
+more than eight sinks, which is the fanout limit the constraints set on every
+net. The macros' clock pins are sinks of the sample tree like any register,
+and the clock gates sit inside the trees. Skew at the port registers is part of sign-off, and the
+port budgets below are taken against the mean clock arrival at those
+registers.
+
+Scan
+----
+
+The block has two modes. In ``func`` scan_en and test_mode are 0, and every
+flip-flop works as a plain register, although each is a scan flip-flop
+(sg13g2_sdfrbpq). In ``shift`` both clocks run at 25 MHz, scan_en and test_mode
+are 1, the reset synchronizers pass the reset ports straight through, every
+clock gate is open and the macros are disabled.
+
+There are eight chains, stitched by location so that each chain collects
+neighbouring flip-flops. Chains 0 to 5 are on clk_sample and chains 6 and 7 on
+clk_fabric, which holds far fewer flip-flops (mostly the two bus stages and
+the FIFO words). A chain never leaves its clock domain, so no lockup latches
+are needed. No chain ends on the first stage of a synchronizer, because that
+stage can be metastable after a capture and would drive scan_out directly.
+Chain n runs from scan_in[n] to scan_out[n], and both are on the north edge.
+The chain lengths come from the stitching and are not known yet.
+
+Floorplan
+---------
+
+Die size
+~~~~~~~~
+
+The die is a rectangle at 1.5:1, long side east-west, sized so that standard
+cells and macros fill 53% of the core. Flip-flops are counted at the size of
+their scan twin (sg13g2_sdfrbpq_1, 63.5 um2), because they are swapped for it
+before placement. From the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - flip-flops at scan size, 63.5 um2
+     - about 4,000
+     - 254,000
+   * - other cells, about 10 um2 each
+     - about 27,000
+     - 270,000
+   * - SRAM macros, 702.83 x 136.97 um
+     - 6
+     - 577,600
+   * - total
+     -
+     - 1,101,600
+   * - core at 53%
+     -
+     - 2,078,500
+
+At 1.5:1 this gives a core of about 1,769 x 1,176 um. The margin between die
+and core is 7.68 um east-west and 7.56 um north-south (sixteen sites and two
+rows), so the die is about 1,785 x 1,191 um. The core is rounded to whole
+sites and rows.
+
+The first synthesis sets the exact figure. The floorplan stage computes the
+outline from the synthesized netlist in the same way, and its report fills
+this table.
+
+.. list-table:: Outline from the first synthesis
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - First synthesis
+   * - cells
+     - 31,000
+     - not yet measured
+   * - flip-flops
+     - 4,000
+     - not yet measured
+   * - cell area at scan size (um2)
+     - 524,000
+     - not yet measured
+   * - core (um)
+     - 1,769 x 1,176
+     - not yet measured
+   * - die (um)
+     - 1,785 x 1,191
+     - not yet measured
+   * - utilization after placement
+     - 53%
+     - not yet measured
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+   * - history 0 and 1
+     - north-west and north-east corners, flush with the north edge
+     - R0, pins facing south
+   * - history 2 and 3
+     - under history 0 and 1, across a 100 um interface channel
+     - MX, pins facing north
+   * - queue even and odd
+     - south-west and south-east corners, flush with the south edge
+     - MX, pins facing north
+
+All pins of the macro lie on one long edge. Each history pair faces one shared
+channel, 100 um tall, which holds the pair's address and write data registers
+and the read capture registers. With the channel, the history block is 374 um
+tall. The queues face north into the band above them. Rows are cut 10 um
+around every macro to keep its pins reachable.
+
+Between the west and east macros there is a gap of about 364 um (the core
+width less two macro widths), or about 344 um of rows inside the halos. At the
+north it holds the input pins, the sample input and the filter's first
+stages, and at the south the reader and the output pins.
+
+The band between the history block and the queue row is about 665 um tall
+(the core height less three macro heights and the channel), or about 645 um
+of rows inside the halos. It holds the filter, the transform, the switch and
+the remap logic.
+
+The sample pins are on the north edge and the slot pins on the south edge,
+both within the gap. The bus pins are on the west and east edges within the
+band, with bus_in[k] and bus_out[k] at the same height. The bus therefore
+never crosses a macro, and Metal5 over the macros is left to the supply
+straps. Signals route on Metal1 to Metal5. The pin order and layers are
+listed in "Channelizer integration notes", section "Pins".
+
+SRAM read timing
+~~~~~~~~~~~~~~~~
+
+The macro's read data arrives 5.3 ns after the clock at the slow corner. That
+leaves little of the 7.35 ns period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - clock period
+     - 7.35
+   * - setup uncertainty
+     - -0.22
+   * - read data after the clock, 5.3 ns with the 5% late derate
+     - -5.57
+   * - setup of the capture flip-flop (sg13g2_sdfrbpq_1, slow corner)
+     - about -0.4
+   * - left for the wire to the register and for clock skew
+     - about 1.2
+
+Each read data bit is therefore captured by a register beside its pin, with
+no logic in between. The macro's delay also grows with its load, so nothing
+else hangs on the read data. This holds for the history reads in the channel
+and for the queue reads in the band. The slack on these paths after the clock
+tree is not yet measured.
+
+Port budgets
+~~~~~~~~~~~~
+
+What is left inside the block is the period less the external delay and the
+setup uncertainty. For an input it covers the wire from the pin and the setup
+of the first register, for an output the register's clock-to-output and the
+wire to the pin, both with the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock, period (ns)
+     - External delay (ns)
+     - Uncertainty (ns)
+     - Left inside (ns)
+   * - in_valid, in_frame, in_i, in_q
+     - clk_sample, 7.35
+     - 2.9 input
+     - 0.22
+     - 4.23
+   * - out_valid, out_frame, out_slot, out_i, out_q, evt_frame_slip
+     - clk_sample, 7.35
+     - 3.3 output
+     - 0.22
+     - 3.83
+   * - bus_in, beam_id
+     - clk_fabric, 10.0
+     - 5.0 input
+     - 0.30
+     - 4.70
+   * - bus_out
+     - clk_fabric, 10.0
+     - 5.0 output
+     - 0.30
+     - 4.70
+   * - evt_config_drop
+     - clk_fabric, 10.0
+     - 3.3 output
+     - 0.30
+     - 6.40
+   * - scan_in, scan_out in shift
+     - both, 40.0
+     - 10.0 each way
+     - 0.30
+     - 29.70
+
+Every port goes straight to or from a register close to its pin. The sample
+input register sits in the north gap and the output register in the south
+gap. Bus stage one belongs beside the west pins and stage two beside the east
+pins, so the crossing of the die, about 1,770 um, falls in the path between
+the two stages, which has the full 9.7 ns. The reset ports are bounded by
+set_max_delay of 7.35 ns, because they are asserted asynchronously.
+
+Power grid
+~~~~~~~~~~
+
+The typical supply is 1.2 V, and the static drop budget is 3% on each rail.
+That is 36 mV on VDD and 36 mV on VSS, from the block's supply pins to any
+cell or macro. The grid has three layers:
+
+* Metal1 rails along the standard-cell rows
+* Metal5 straps east-west, crossing every macro's Metal4 supply bars over
+  both its VDD and its VDDARRAY parts
+* TopMetal1 stripes north-south, which are the block's supply pins
+
+VDDARRAY is tied to VDD. TopMetal2 carries nothing and is left to the chip.
+Metal5 is shared with signals in the band, where the bus and the north-south
+data path also need it. The measured drop, from the workload run's activity,
+is not yet available.
+
+.. list-table:: Static drop
+   :header-rows: 1
+
+   * - Rail
+     - Budget (mV)
+     - Measured (mV)
+   * - VDD
+     - 36
+     - not yet measured
+   * - VSS
+     - 36
+     - not yet measured
+
+Reference model and tables
+--------------------------
+
+``model/tables.py`` computes the prototype coefficients and the twiddles and
+writes the RTL's constant package, ``rtl/channelizer_tables_pkg.sv``, which is
+committed. It is run again only when TAPS, the window or a width changes. The
+reference model takes its numbers from the same functions.
+
+``model/channelizer_model.py`` is the reference model. It works frame by
+frame, not cycle by cycle. Given the input samples with their strobes and the
+remap packets with the input frame at which each batch applies, it gives every
+output frame bit for bit, with the rounding, saturation, tags, records, common
+starts and collisions of this specification and the warm-up after a reset or a
+slip. The testbench compares the slot stream against it. Cycle timing (the
+latency, the two bus cycles and the time from a packet to its boundary) is
+not in the model and is checked by the testbench against "Channelizer
+interface", section "Timing constants".
