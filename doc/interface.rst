@@ -1,10 +1,11 @@
 Channelizer interface
 =====================
 
-This document says what a user of the channelizer sees at its ports: the
-sample stream in, the slot stream out, the pass-through bus with its remap
-packets, the resets and the test ports. It is written to be verified from.
-The arithmetic behind the slot samples is in the specification.
+The channelizer has one sample stream in, one slot stream out, and a
+pass-through bus on which its remap packets arrive. None of them has a
+handshake. The block takes every sample, emits a slot sample in every cycle
+and never holds the bus. The arithmetic behind the slot samples is in
+"Uplink channelizer specification".
 
 Ports
 -----
@@ -160,13 +161,13 @@ and a strobe on exactly every 32nd sample. Any deviation is a slip, and
 evt_frame_slip pulses high for one cycle:
 
 * A strobe where none is expected (on another sample, or on the wrong cycle
-  parity) realigns the block at once: that sample becomes sample 0.
+  parity) realigns the block at once, and that sample becomes sample 0.
 * A sample in an unexpected cycle, a missing sample, or a missing strobe makes
   the block hunt again. No further slip is reported while it hunts, and the
   next strobe aligns it.
 
-Either way the warm-up starts again (see below): the output stream stops and
-resumes after a fixed time. The active map is kept.
+Either way the warm-up starts again, so the output stream stops and resumes
+after a fixed time (see "Warm-up" below). The active map is kept.
 
 Slot output
 -----------
@@ -271,7 +272,7 @@ Rate
 Apply time
   Each remap is applied at one input-frame boundary, the same for all its
   bins. A remap is expanded in the sample domain eight cycles after it leaves
-  the FIFO; remaps expanded before the boundary of input frame ``M - 1`` are
+  the FIFO. Remaps expanded before the boundary of input frame ``M - 1`` are
   applied at the boundary of input frame ``M``. The exact cycle counts from a
   word on bus_in to its boundary, and from the boundary to the output stream,
   are given in the table under "Timing constants".
@@ -279,18 +280,20 @@ Apply time
 Common start
   A carrier moves at one boundary of the output frames. For a remap applied
   at input frame ``M`` with delay ``d``, all its bins write their new entries
-  from output frame ``F = M + max(d, R)`` on, where ``R`` counts the output
-  frames, from ``M`` on, that already hold an entry written by one of the
-  remap's bins or written into one of its target slots. Frames between carry
-  nothing from these bins. So a raised delay leaves a gap, a lowered delay
+  from output frame ``F = M + max(d, R)`` on. ``R`` is the number of output
+  frames from ``M`` up to and including the last one that already holds an
+  entry written by one of the remap's bins or written into one of its target
+  slots (0 when there is none). Frames between carry nothing from these
+  bins. So a raised delay leaves a gap, a lowered delay
   holds the new entries back until the old ones have been read, and a carrier
   moving into slots that another carrier is leaving waits until those slots
   are drained.
 
-Example: bins 0 to 3 at delay 0 and bins 4 to 7 at delay 10. One remap at
-frame 100 makes bins 0 to 7 one carrier in slots 8 to 15 at delay 0. All
-eight bins appear in slots 8 to 15 from output frame 110. Bins 0 to 3 are in
-their old slots up to frame 99, and bins 4 to 7 up to frame 109.
+Example: bins 0 to 3 at delay 0 and bins 4 to 7 at delay 10, with slots 8
+to 15 empty for the last 14 frames. One remap at frame 100 makes bins 0 to 7
+one carrier in slots 8 to 15 at delay 0. All eight bins appear in slots 8 to
+15 from output frame 110. Bins 0 to 3 are in their old slots up to frame 99,
+and bins 4 to 7 up to frame 109.
 
 Timing constants
 ----------------
@@ -327,7 +330,7 @@ Fabric reset alone
   Both bus stages are cleared and evt_config_drop is low. The FIFO is flushed,
   with its remaps lost. The active map, remaps already expanded and the data
   path are not touched, and the slot stream goes on. In the first fabric cycle
-  after the reset ends, bus_in is taken into stage one; remaps for this beam
+  after the reset ends, bus_in is taken into stage one. Remaps for this beam
   are dropped with evt_config_drop until the flush handshake has finished.
 
 Remap FIFO
@@ -348,7 +351,7 @@ Where requests meet
      - Outcome
    * - two bins on one queue entry (same slot and output frame)
      - the later input frame is kept, and within one frame the later bin in
-       bit-reversed order; its tag goes with it
+       bit-reversed order, and its tag goes with it
    * - the reader's clear and a write on the same entry in the same cycle
      - the clear is dropped and the write stands
    * - a remap that becomes ready just as a boundary passes
@@ -364,8 +367,8 @@ Where requests meet
    * - a remap during a flush of the FIFO
      - the remap is dropped and evt_config_drop pulses
    * - a reset of either domain with remaps in the FIFO
-     - they are lost; remaps already expanded are applied (fabric reset) or
-       dropped (sample reset)
+     - they are lost, and remaps already expanded are applied after a fabric
+       reset and dropped after a sample reset
 
 Test ports
 ----------
