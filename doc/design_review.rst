@@ -1,0 +1,178 @@
+Channelizer design review
+=========================
+
+Before design work the plan was checked against the requirements by working
+concrete cases through it and recomputing its budgets. Only faults that could
+be shown with a failing case were kept. The plan was fixed for every finding
+but one, and "Uplink channelizer specification" describes the fixed design.
+
+.. list-table:: Findings on the plan
+   :header-rows: 1
+   :widths: 4 36 10 34 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - At about 29,000 cells for four taps and about 2,000 per extra tap, the
+       sizing rule "nearest 31,000 cells" chose five taps, which needs seven
+       macros against the six required and the four history sites.
+     - serious
+     - The size is both the cells and the six macros, and only four taps give
+       six macros, so TAPS stays at 4. Where the cell count is off, the
+       planned size is corrected, never padded.
+     - first synthesis
+   * - 2
+     - Five or six back-to-back remaps for one beam, 10 ns apart. A four-entry
+       FIFO and a loader that took one packet per frame dropped the fifth or
+       sixth, although no packet spacing was required.
+     - serious
+     - Eight FIFO entries, a loader that expands one fragment per cycle, and
+       every expanded packet applied at the next frame boundary. The accepted
+       burst is specified, and evt_config_drop flags a remap beyond it.
+     - burst
+   * - 3
+     - A carrier on bins 8 to 11 with fragments at delays 0 and 4, moved to
+       slots 20 to 23 at input frame M, mixed old and new slots in output
+       frames M to M+3. Lowering bins 10 to 13 from slots 4 to 7 at delay 3 to
+       slots 5 to 8 at delay 0 left slot 4 from the old map in frame M.
+     - serious
+     - One delay for the whole packet, and the new entries of a lowered delay
+       held back until the old ones end. The common start (second table,
+       cases 2 and 3) has since replaced the per-bin hold-off.
+     - delays
+   * - 4
+     - Just after a sample reset a remap sets bin 3 to delay 14. Input frames
+       1 to 6, computed from history never written, landed in output frames
+       15 to 20, and out_valid rose near frame 17.
+     - serious
+     - No bin is written until the history holds a whole window (frame 7),
+       and out_valid waits until the reader has cleared every entry once
+       (frame 16).
+     - reset_sample, and the testbench on the netlist
+   * - 5
+     - The latency figure came from the workload run alone, so a run at 89
+       cycles, or frames alternating between 60 and 61, passed. The two-cycle
+       bus had no goal.
+     - serious
+     - The goals bound the largest interval between frames and the largest
+       latency over all runs, hold the latency to one value, and hold the bus
+       to exactly two cycles. The testbench fails a run whose latency exceeds
+       88 or differs between frames.
+     - every run, on the RTL and on the netlist
+   * - 6
+     - 32767 and -32768 at a stage 1 butterfly give a halved difference of
+       32767.5, which rounds to 32768 and wrapped to -32768. Only the twiddle
+       product and the negation were saturated.
+     - serious at full scale
+     - Every rounding step saturates to its output width, and the
+       specification lists the steps that can overflow.
+     - fullscale
+   * - 7
+     - Bin 31 at delay 1 and bin 0 at delay 0 both map to slot 5. Bin 31 of
+       frame m and bin 0 of frame m+1 land on one entry, the hardware keeps
+       bin 0, and the written rule named bin 31.
+     - minor
+     - The write from the later input frame is kept, and within one input
+       frame the later one in bit-reversed order.
+     - collision
+   * - 8
+     - A fragment with delay 15 writes the entry that the reader drains in the
+       same frame, so the bin came out 15 frames early or met the read on one
+       edge, which the macro leaves undefined.
+     - minor
+     - A remap with delay 15 is rejected and evt_config_drop pulses.
+     - delays
+   * - 9
+     - A frame_phase copy planned for 16 loads also drives the next
+       flip-flop's scan input after stitching, so the routed database shows
+       17.
+     - minor
+     - Each copy is planned for at most 15 functional loads, and the fanout
+       check counts scan inputs.
+     - routed fanout check
+   * - 10
+     - About 4,000 flip-flops at 63.5 um2 take 254,000 um2, which left 7.7 um2
+       for each other cell. At about 10 um2 a cell the stated outline came to
+       56% instead of 53%.
+     - minor
+     - The outline is derived from the raised estimate (near 1,780 x
+       1,190 um), and the first synthesis sets the exact figure.
+     - floorplan utilization report
+   * - 11
+     - The cell figure of 62,000 with the size ratio of 1.5 lets a netlist of
+       93,000 cells pass, three times the planned 31,000.
+     - minor
+     - Not changed. Synthesis settings alone move the count by half, so the
+       figure is a ceiling against runaway growth, not the target. The count
+       against 31,000 is reported from every synthesis.
+     - first synthesis
+
+Six more cases were then worked through the corrected plan, mostly around
+remaps, resets and the sign correction. Every one of them failed on the plan,
+and the design now handles each as below.
+
+.. list-table:: Further cases
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Case
+     - Held for the plan
+     - Fix
+     - Covered by
+   * - 1
+     - A carrier rebuilt from bins 4 and 5 in slots 4 and 5 (shift 0) and bins
+       9 and 10 in slots 6 and 7 (an odd shift) had a 180-degree step at the
+       seam at every odd delay, because the reader negated tagged entries on
+       odd output frames.
+     - yes
+     - The tag is set when the shift is odd and the input frame is odd, and
+       the reader negates every tagged entry.
+     - split_rebuild
+   * - 2
+     - The per-bin hold-off let frames carry half a carrier. Bins 0 to 3 at
+       delay 0 and bins 4 to 7 at delay 10, joined into one carrier at delay
+       0, gave ten frames with half the carrier. A carrier at delay 14, moved
+       to delay 0 at frame 100 and moved again a frame later, started its new
+       entries while the old ones ran to frame 113.
+     - yes
+     - The common start, from per-bin records of the output frames already
+       queued. All bins of a packet start together after the last old entry.
+     - common_start
+   * - 3
+     - Carrier A at delay 10 left slots 0 to 3 while carrier B at delay 0
+       moved into slots 2 and 3 in the same batch, and B overwrote the frames
+       that A had already queued there.
+     - yes
+     - Records per slot as well, so the common start also waits for the
+       target slots to drain.
+     - common_start
+   * - 4
+     - A fabric reset alone with the FIFO pointers at 5 (Gray 0111). The
+       asynchronously cleared write pointer reached the sample side before
+       the reset copy, and the loader applied an old remap packet.
+     - yes
+     - No asynchronous reset on the FIFO pointers. A stop request and its
+       acknowledge come first, then the synchronous clears in the order the
+       specification gives.
+     - reset_fabric
+   * - 5
+     - Odd and even frames had no reference outside the block, since the
+       frame parity depended on which strobe first followed reset.
+     - yes
+     - in_frame marks the first sample of every even frame, every 32
+       samples, and a strobe anywhere else is a slip.
+     - slip
+   * - 6
+     - A remap sent just after a sample reset could be lost without a drop
+       event.
+     - yes
+     - A remap for this beam that arrives while the FIFO's write side is
+       flushing is dropped and evt_config_drop pulses. That logic is in the
+       fabric domain, outside the sample reset.
+     - reset_sample
+
+A later change to the architecture is checked the same way and added here.
