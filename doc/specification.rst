@@ -65,8 +65,8 @@ never read in the cycle in which it is written, because the macro leaves a
 read of an address that is being written undefined.
 
 The number of taps per branch (TAPS) is the parameter that moves the size
-most. Three to six are accepted, and each tap adds one history macro and one
-multiplier per part, while throughput and the schedule stay the same. TAPS is
+most. Three to six are accepted, and each tap adds one history macro and its
+filter multipliers, while throughput and the schedule stay the same. TAPS is
 4, because the block's size is both its cells and its six macros, and only
 four taps give six macros.
 
@@ -292,8 +292,8 @@ Either reset empties the remap FIFO on both sides through a flush handshake
 side clears its pointer and acknowledges, only then the write side clears its
 pointer, and both sides resume once the other side's pointer is known to be
 zero. The FIFO pointers have no asynchronous reset, so a reset can never
-change a Gray pointer in the middle of the other domain's cycle. This is not
-a formality. With both pointers at 5 (Gray 0111), an asynchronously cleared
+change a Gray pointer in the middle of the other domain's cycle. The order
+matters. With both pointers at 5 (Gray 0111), an asynchronously cleared
 write pointer can reach the sample side before the reset does, and the loader
 then takes the difference for new entries and applies an old packet.
 
@@ -350,7 +350,7 @@ Units
      - 300
 
 The estimates add up to about 30,000 cells before scan and the clock tree.
-The first synthesis counts the cells. Where the count is off 31,000, the
+The first synthesis counts the cells. Where the count is far from 31,000, the
 planned size is corrected, never padded or cut.
 
 Clocking
@@ -417,9 +417,9 @@ Classification Accelerator" (Section V) show.
 Each clock gets its own tree, built after placement with no buffer driving
 more than eight sinks, which is the fanout limit the constraints set on every
 net. The macros' clock pins are sinks of the sample tree like any register,
-and the clock gates sit inside the trees. Skew at the port registers is part of sign-off, and the
-port budgets below are taken against the mean clock arrival at those
-registers.
+and the clock gates sit inside the trees. Skew at the port registers is part
+of sign-off, and the port budgets below are taken against the mean clock
+arrival at those registers.
 
 Scan
 ----
@@ -502,7 +502,7 @@ this table.
    * - die (um)
      - 1,785 x 1,191
      - not yet measured
-   * - utilization after placement
+   * - utilization of the core
      - 53%
      - not yet measured
 
@@ -525,9 +525,9 @@ Macros
      - south-west and south-east corners, flush with the south edge
      - MX, pins facing north
 
-All pins of the macro lie on one long edge. Each history pair faces one shared
-channel, 100 um tall, which holds the pair's address and write data registers
-and the read capture registers. With the channel, the history block is 374 um
+All pins of the macro lie on one long edge. The two macros of each history
+stack face each other across the channel, 100 um tall, which holds their
+interface registers, the read capture registers among them. With the channel, the history block is 374 um
 tall. The queues face north into the band above them. Rows are cut 10 um
 around every macro to keep its pins reachable.
 
