@@ -216,7 +216,8 @@ Common start
   ones have been read.
 
 A drop fragment disables its bins, and they take part in the common start
-like the others. Bins that no packet of the batch touches keep their entries.
+like the others. The slots that a drop fragment names are not target slots,
+because no bin is mapped to them. Bins that no packet of the batch touches keep their entries.
 
 Two examples show why the start is common and why slots have records too.
 Bins 0 to 3 at delay 0 and bins 4 to 7 at delay 10, joined into one carrier at
