@@ -9,6 +9,9 @@
     "rtl/sample_input.sv",
     "rtl/tap_history.sv",
     "rtl/polyphase_filter.sv",
+    "rtl/eighth_turn_rotator.sv",
+    "rtl/twiddle_multiplier.sv",
+    "rtl/fft_sdf_stage.sv",
     "rtl/streaming_fft.sv",
     "rtl/subchannel_switch.sv",
     "rtl/remap_loader.sv",
@@ -20,24 +23,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_sample", "period_ns": 7.35, "target_ns": 7.35},
-    {"port": "clk_fabric", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_sample",
+      "period_ns": 7.35,
+      "target_ns": 7.35
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_sample_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_sample_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "channelizer_tb",
-    "files": ["tb/channelizer_tb.sv"],
+    "files": [
+      "tb/channelizer_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/channelizer_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
