@@ -57,7 +57,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=split_rebuild",
+      "+test=delays",
+      "+test=common_start",
+      "+test=burst",
+      "+test=collision",
+      "+test=fullscale",
+      "+test=reset_sample",
+      "+test=reset_parity",
+      "+test=reset_fabric",
+      "+test=slip"
     ]
   },
   "spec": "doc/specification.rst",
