@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] common.tcl]
+load_stage
+
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Metal1 rails under every row, joined by stacked vias to TopMetal1 stripes,
+# which are the block's supply pins. TopMetal2 is left to the chip.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(GRID_TOP_WIDTH) \
+    -pitch $::env(GRID_TOP_PITCH) -offset [expr {$::env(GRID_TOP_PITCH) / 4}] -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Macro grid
+# The SRAM supplies are Metal4 bars across the macro: VDD! and VSS! near the
+# pins, VDDARRAY! and VSS! beyond. Metal5 straps east-west at this pitch
+# cross both parts of every macro and join the TopMetal1 stripes above.
+define_pdn_grid -name sram -macro -cells $::env(SRAM_NAME) -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $::env(GRID_STRAP_WIDTH) \
+    -pitch $::env(GRID_STRAP_PITCH) -offset [expr {$::env(GRID_STRAP_PITCH) / 4}]
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# The cells are not placed yet, so only the grid and the macros are checked
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+save_stage

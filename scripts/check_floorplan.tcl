@@ -1,0 +1,260 @@
+# Holds a placed database ($DATABASE) and the flow settings to the floorplan
+# and scan targets of the plan. Run through 'make check-floorplan'.
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+read_db $::env(DATABASE)
+
+set faults {}
+proc fault {message} {
+    lappend ::faults $message
+}
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set halo [dbu $::env(MACRO_HALO)]
+set tolerance [dbu 0.01]
+
+# Settings
+if {$::env(CORE_UTILIZATION) != 53} { fault "CORE_UTILIZATION is $::env(CORE_UTILIZATION), not 53" }
+if {$::env(CORE_ASPECT_RATIO) != 1.5} { fault "CORE_ASPECT_RATIO is $::env(CORE_ASPECT_RATIO), not 1.5" }
+if {$::env(MAX_ROUTING_LAYER) ne "Metal5"} { fault "signals may route on $::env(MAX_ROUTING_LAYER)" }
+if {$::env(MIN_ROUTING_LAYER) ni {Metal1 Metal2}} { fault "signals start on $::env(MIN_ROUTING_LAYER)" }
+
+# Outline
+set ratio [expr {double([$die dx]) / [$die dy]}]
+puts [format "Die %.2f x %.2f um, %.3f:1" [um [$die dx]] [um [$die dy]] $ratio]
+if {abs($ratio - 1.5) > 0.01} { fault [format "die is %.3f:1, not 1.5:1 east-west" $ratio] }
+
+# Utilization
+# Cells that the resizer or the tree builder added are left out of the
+# starting figure; their share shows in the total.
+set added {^(split|rebuffer|wire|max_length|max_cap|load_slew|input|output|place|hold|fanout|clkbuf|clkload|delay)[0-9_]}
+set start_area 0.0
+set total_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isFiller] || [$master getType] eq "CORE_ANTENNACELL"} continue
+    set total_area [expr {$total_area + $area}]
+    if {![regexp $added [$inst getName]]} {
+        set start_area [expr {$start_area + $area}]
+    }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set start [expr {100 * $start_area / $core_area}]
+set total [expr {100 * $total_area / $core_area}]
+puts [format "Utilization %.1f%% from the netlist, %.1f%% with added cells" $start $total]
+if {abs($start - $::env(CORE_UTILIZATION)) > 1.5} {
+    fault [format "starting utilization %.1f%% is not near %s%%" $start $::env(CORE_UTILIZATION)]
+}
+
+# Macros
+# History 0 and 1 flush with the north edge, pins south (R0); history 2 and
+# 3 below them across the channel, pins north (MX); the queues flush with
+# the south edge, pins north (MX).
+set macros [find_macros]
+set master [[ord::get_db] findMaster $::env(SRAM_NAME)]
+set width [$master getWidth]
+set height [$master getHeight]
+set west [$core xMin]
+set east [expr {[$core xMax] - $width}]
+set north [expr {[$core yMax] - $height}]
+set channel [expr {$north - [dbu $::env(HISTORY_CHANNEL)] - $height}]
+set south [$core yMin]
+foreach {role x y orientation} [list \
+    history0 $west $north R0 history1 $east $north R0 \
+    history2 $west $channel MX history3 $east $channel MX \
+    queue_even $west $south MX queue_odd $east $south MX] {
+    set inst [dict get $macros $role]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orientation} {
+        fault "$role ([$inst getName]) is [$inst getOrient], not $orientation"
+    }
+    if {abs([$box xMin] - $x) > $tolerance || abs([$box yMin] - $y) > $tolerance} {
+        fault [format "%s is at %.2f %.2f, not %.2f %.2f" $role [um [$box xMin]] [um [$box yMin]] [um $x] [um $y]]
+    }
+    puts [format "Macro %-10s %-4s %9.2f %9.2f" $role [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+}
+
+# Keep-outs
+# No row and no cell within the halo of a macro
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend keepouts [list [$inst getName] [expr {[$box xMin] - $halo + 1}] [expr {[$box yMin] - $halo + 1}] \
+        [expr {[$box xMax] + $halo - 1}] [expr {[$box yMax] + $halo - 1}]]
+}
+proc overlaps {box keepout} {
+    lassign $keepout name lx ly ux uy
+    return [expr {[$box xMin] < $ux && $lx < [$box xMax] && [$box yMin] < $uy && $ly < [$box yMax]}]
+}
+foreach row [$block getRows] {
+    foreach keepout $keepouts {
+        if {[overlaps [$row getBBox] $keepout]} { fault "row [$row getName] enters the halo of [lindex $keepout 0]" }
+    }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    foreach keepout $keepouts {
+        if {[overlaps [$inst getBBox] $keepout]} { incr intruders }
+    }
+}
+if {$intruders} { fault "$intruders cells lie within a macro halo" }
+
+# Pins
+# Sample side on the north edge, slot side on the south edge, both between
+# the macro columns; the bus and its neighbours on the west and east edges,
+# in the band between the history block and the queue row.
+set gap [list [expr {$west + $width}] $east]
+set band [list [expr {$south + $height}] $channel]
+set sides {
+    {^(in_|clk_sample|rst_sample_n|scan_en|test_mode|scan_in|scan_out)} north
+    {^(out_|evt_frame_slip)} south
+    {^(bus_in|beam_id|clk_fabric|rst_fabric_n)} west
+    {^(bus_out|evt_config_drop)} east
+}
+set layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} {
+        foreach bpin [$term getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "TopMetal1"} { fault "supply pin $name is on [[$box getTechLayer] getName]" }
+            }
+        }
+        continue
+    }
+    set side ""
+    foreach {pattern edge} $sides {
+        if {[regexp $pattern $name]} { set side $edge; break }
+    }
+    if {$side eq ""} { fault "port $name has no side in the plan"; continue }
+    set pins [$term getBPins]
+    if {![llength $pins]} { fault "port $name is not placed"; continue }
+    foreach bpin $pins {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni $layers} { fault "port $name is on $layer" }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            switch $side {
+                north { set ok [expr {[$box yMax] == [$die yMax]}]; set along $x; set range $gap }
+                south { set ok [expr {[$box yMin] == [$die yMin]}]; set along $x; set range $gap }
+                west  { set ok [expr {[$box xMin] == [$die xMin]}]; set along $y; set range $band }
+                east  { set ok [expr {[$box xMax] == [$die xMax]}]; set along $y; set range $band }
+            }
+            if {!$ok} { fault "port $name is not on the $side edge" }
+            if {$along < [lindex $range 0] || $along > [lindex $range 1]} {
+                fault [format "port %s at %.2f um lies outside its stretch of the %s edge" $name [um $along] $side]
+            }
+        }
+    }
+}
+
+# Routing layers
+# Signal wires up to Metal5; supply wires may use TopMetal1 but not TopMetal2
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![$net isSpecial]} {
+        foreach layer [lmap shape [$wire getShapes] { [$shape getTechLayer] getName }] {
+            if {$layer in {TopMetal1 TopMetal2}} { fault "net [$net getName] is wired on $layer"; break }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "TopMetal2"} {
+                fault "supply net [$net getName] uses TopMetal2"
+                break
+            }
+        }
+    }
+}
+
+# Scan
+# Every flip-flop is a scan flip-flop. Once stitched, chains 0 to 5 run on
+# clk_sample and 6 and 7 on clk_fabric, each from scan_in[k] to scan_out[k].
+set plain 0
+set scan {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $name]} {
+        dict set scan [$inst getName] $inst
+    } elseif {[string match sg13g2_df* $name]} {
+        incr plain
+    }
+}
+if {$plain} { fault "$plain flip-flops have no scan input" }
+
+proc clock_port {iterm} {
+    # Walk back from a clock pin through buffers, inverters and clock gates
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach term [$net getBTerms] { return [$term getName] }
+        set next "NULL"
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            foreach input {A CLK} {
+                set pin [$inst findITerm $input]
+                if {$pin ne "NULL"} { set next [$pin getNet]; break }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+set stitched 0
+set chained {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set in [$block findBTerm "scan_in\[$chain\]"]
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    if {$in eq "NULL" || $out eq "NULL"} { fault "scan port of chain $chain is missing"; continue }
+    set net [$in getNet]
+    set length 0
+    set clocks {}
+    set last ""
+    while {$net ne "NULL"} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD" && [dict exists $scan [[$iterm getInst] getName]]} {
+                set inst [$iterm getInst]
+                set next [[$inst findITerm Q] getNet]
+                lappend clocks [clock_port [$inst findITerm CLK]]
+                lappend chained [$inst getName]
+                set last [$inst getName]
+                incr length
+                break
+            }
+        }
+        if {$next eq "NULL" || $length > 100000} break
+        set net $next
+    }
+    if {$length == 0} continue
+    incr stitched
+    set expected [expr {$chain < 6 ? "clk_sample" : "clk_fabric"}]
+    set domains [lsort -unique $clocks]
+    if {$domains ne [list $expected]} { fault "chain $chain runs on [join $domains {, }], not $expected" }
+    if {[lsearch -exact [lmap term [[$out getNet] getBTerms] { $term getName }] "scan_out\[$chain\]"] < 0 ||
+        [[$block findInst $last] findITerm Q] eq "NULL" || [[[$block findInst $last] findITerm Q] getNet] ne [$out getNet]} {
+        fault "chain $chain does not end on scan_out\[$chain\]"
+    }
+    if {[regexp {sync.*stage1|stage1.*sync} $last]} { fault "chain $chain ends on a synchronizer's first stage ($last)" }
+    puts "Scan chain $chain: $length flip-flops on [join $domains ,]"
+}
+if {$stitched == 0} {
+    puts "Scan chains: not stitched yet, [dict size $scan] scan flip-flops"
+} elseif {[llength $chained] != [dict size $scan]} {
+    fault "[expr {[dict size $scan] - [llength [lsort -unique $chained]]}] scan flip-flops are in no chain"
+}
+
+foreach message $faults {
+    puts "FAULT: $message"
+}
+if {[llength $faults]} {
+    error "[llength $faults] departures from the floorplan and scan targets"
+}
+puts "Floorplan and scan targets: met"
