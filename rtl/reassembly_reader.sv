@@ -2,7 +2,7 @@
 // drain_start, slot 0 to 31, one slot per cycle, and clears each entry in the
 // cycle after its read. The read of slot 0 goes out in the drain_start cycle
 // itself, and each slot reaches out_* three cycles after its read.
-// Tagged entries are negated, and frames that drain_valid did not mark are
+// Tagged entries are negated, and slots read while drain_valid is low are
 // sent as zero with out_valid low.
 module reassembly_reader (
   input  logic        clk,
@@ -29,8 +29,6 @@ module reassembly_reader (
   logic        draining;
   (* keep *) logic [4:0] frame_phase_read;
   logic [3:0]  frame_held;
-  logic        valid_held;
-  logic        read_valid;
 
   logic        capture_valid;
   logic [4:0]  capture_slot;
@@ -49,17 +47,14 @@ module reassembly_reader (
   assign read_enable = drain_start | draining;
   assign read_slot = drain_start ? 5'd0 : frame_phase_read;
   assign read_frame = drain_start ? drain_frame : frame_held;
-  assign read_valid = drain_start ? drain_valid : valid_held;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       draining <= 1'b0;
       frame_phase_read <= 5'd0;
-      valid_held <= 1'b0;
     end else if (drain_start) begin
       draining <= 1'b1;
       frame_phase_read <= 5'd1;
-      valid_held <= drain_valid;
     end else if (draining) begin
       draining <= (frame_phase_read != 5'd31);
       frame_phase_read <= frame_phase_read + 5'd1;
@@ -92,7 +87,7 @@ module reassembly_reader (
       capture_valid <= 1'b0;
       output_valid <= 1'b0;
     end else begin
-      capture_valid <= read_enable & read_valid;
+      capture_valid <= read_enable & drain_valid;
       output_valid <= capture_valid;
     end
   end

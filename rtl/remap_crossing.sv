@@ -45,8 +45,10 @@ module remap_crossing (
   logic         flush_ack;
   logic [3:0]   read_pointer;
   logic [3:0]   read_pointer_next;
+  logic [3:0]   popped_next;
   logic [3:0]   read_gray;
   logic         load_output;
+  logic         remap_valid_next;
   logic         stop_request_seen;
   logic [3:0]   write_gray_seen;
   logic         output_clk;
@@ -231,33 +233,37 @@ module remap_crossing (
   end
 
   // Read pointer and output word
+  // read_pointer counts the words moved into the output register. The write
+  // side is shown the popped count instead, so the word in the output register
+  // still takes its entry and the FIFO holds exactly eight words.
   assign load_output = read_running & ~stop_request_seen & (~remap_valid | remap_pop)
-                     & (read_gray != write_gray_seen);
+                     & ((read_pointer ^ (read_pointer >> 1)) != write_gray_seen);
 
   always_comb begin
     if (!read_running || stop_request_seen) begin
       read_pointer_next = 4'd0;
+      remap_valid_next = 1'b0;
     end else if (load_output) begin
       read_pointer_next = read_pointer + 4'd1;
+      remap_valid_next = 1'b1;
     end else begin
       read_pointer_next = read_pointer;
+      remap_valid_next = remap_valid & ~remap_pop;
     end
   end
 
+  assign popped_next = read_pointer_next - {3'd0, remap_valid_next};
+
   always_ff @(posedge clk_sample) begin
     read_pointer <= read_pointer_next;
-    read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+    read_gray <= popped_next ^ (popped_next >> 1);
   end
 
   always_ff @(posedge clk_sample or negedge sample_reset_n) begin
     if (!sample_reset_n) begin
       remap_valid <= 1'b0;
-    end else if (!read_running || stop_request_seen) begin
-      remap_valid <= 1'b0;
-    end else if (load_output) begin
-      remap_valid <= 1'b1;
-    end else if (remap_pop) begin
-      remap_valid <= 1'b0;
+    end else begin
+      remap_valid <= remap_valid_next;
     end
   end
 
