@@ -13,13 +13,15 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import channelizer_model as model  # noqa: E402
 
 # Timing constants
-# The first three mirror the testbench clocks. The rest come from the table
+# The first three mirror the testbench clocks. The rest belong to the table
 # "Timing constants" of the interface specification, and every decision about
-# when a remap applies is made from these lines alone.
+# when a remap applies is made from these lines alone. The latency is the
+# testbench's measurement. The reader offset and the expansion time are
+# provisional until that table gives them.
 SAMPLE_PERIOD_NS = 7.35
 FABRIC_PERIOD_NS = 10.0
 FABRIC_FIRST_EDGE_NS = 5.01
-LATENCY_CYCLES = 60
+LATENCY_CYCLES = 50
 READER_OFFSET_CYCLES = 3
 EXPANSION_NS = (80.0, 95.0)
 EXPANSION_CYCLES = 8
@@ -30,7 +32,10 @@ MARGIN_CYCLES = 3
 BURST_MARGIN_CYCLES = 2.5
 FIFO_DEPTH = 8
 RESET_RELEASE_EDGES = 2
-POP_SEEN_NS = (FABRIC_PERIOD_NS, 4 * FABRIC_PERIOD_NS)
+# When the write side sees a pop is not among the documented constants, so
+# the FIFO-full decision is only trusted outside a wide window around it.
+POP_SEEN_NS = (0.0, 6 * FABRIC_PERIOD_NS)
+POP_SPREAD_NS = 2 * SAMPLE_PERIOD_NS
 RESET_SEEN_NS = 4 * FABRIC_PERIOD_NS
 FLUSH_NS = 12 * FABRIC_PERIOD_NS
 
@@ -336,7 +341,9 @@ def schedule(run, accept_either, skip=()):
     outcomes = {}
     batches = {}
     chain_end = None
-    pops = {"early": [], "late": []}
+    pops = {"certain": [], "maybe": []}
+    worlds = {"fast": [], "slow": []}
+    drops = {"fast": 0, "slow": 0}
     previous_capture = -1.0
 
     def error(entry, text):
@@ -353,7 +360,8 @@ def schedule(run, accept_either, skip=()):
         # Either reset clears the FIFO, and a sample reset also the loader
         for start, _ in resets:
             if previous_capture < start <= capture:
-                pops = {"early": [], "late": []}
+                pops = {"certain": [], "maybe": []}
+                worlds = {"fast": [], "slow": []}
         for start, _ in sample_resets:
             if previous_capture < start <= capture:
                 chain_end = None
@@ -387,15 +395,24 @@ def schedule(run, accept_either, skip=()):
             outcomes[key] = ("rejected, delay 15", MUST_DROP)
             continue
 
-        # FIFO room, with the earliest and the latest pops the write side can see
-        room = {}
-        for speed, seen in (("early", POP_SEEN_NS[0]), ("late", POP_SEEN_NS[1])):
-            waiting = [pop for pop in pops[speed] if pop + seen > capture]
-            room[speed] = len(waiting) < FIFO_DEPTH
-        if not room["early"]:
+        # FIFO room: the most words that can still be waiting, and the fewest
+        early_seen = POP_SEEN_NS[0] - POP_SPREAD_NS
+        late_seen = POP_SEEN_NS[1] + POP_SPREAD_NS
+        most = sum(high + late_seen > capture for _, high in pops["certain"] + pops["maybe"])
+        fewest = sum(low + early_seen > capture for low, _ in pops["certain"])
+        if fewest >= FIFO_DEPTH:
             outcomes[key] = ("dropped, FIFO full", MUST_DROP)
             continue
-        certain = room["late"]
+        certain = most < FIFO_DEPTH
+
+        # Two settled worlds, draining as fast and as slow as the window allows,
+        # bound the number of uncertain words that are dropped
+        for world, seen in (("fast", early_seen), ("slow", late_seen)):
+            waiting = sum(time > capture for time in worlds[world])
+            if waiting < FIFO_DEPTH:
+                worlds[world].append(None)
+            elif not certain:
+                drops[world] += 1
         if not certain and not entry["spare"]:
             error(entry, "may find the FIFO full")
         code = EITHER if entry["either"] else (NO_EVENT if certain else MAY_DROP)
@@ -407,9 +424,10 @@ def schedule(run, accept_either, skip=()):
         else:
             end = own
         pop = (end[0] - expansion, end[1] - expansion)
-        pops["early"].append(pop[0])
-        if certain:
-            pops["late"].append(pop[1])
+        pops["certain" if certain else "maybe"].append(pop)
+        for world, index, seen in (("fast", 0, early_seen), ("slow", 1, late_seen)):
+            if worlds[world] and worlds[world][-1] is None:
+                worlds[world][-1] = pop[index] + seen
 
         # Lost to a sample reset before it applies
         reset_hit = [start for start, _ in sample_resets if capture < start]
@@ -459,6 +477,7 @@ def schedule(run, accept_either, skip=()):
         entry["applied"] = (epoch, frame, margin)
         batches.setdefault(epoch, {}).setdefault(frame, []).append(model.Remap(word))
 
+    run.may_drops = (drops["fast"], drops["slow"])
     return outcomes, batches
 
 
@@ -512,6 +531,7 @@ def write_run(run, directory):
     run.align()
     stats = {}
     outcomes, frames, bases, delays = expected(run, True, stats)
+    may_drops = run.may_drops
     _, frames_dropped, bases_dropped, delays_dropped = expected(run, False, {})
     if bases != bases_dropped:
         raise CaseError(f"{run.name}: the two branches differ in their epochs")
@@ -579,6 +599,8 @@ def write_run(run, directory):
         run.initial_fabric_reset,
         len(run.alignment.slips),
         len(frames) * model.SLOTS,
+        may_drops[0],
+        may_drops[1],
     ]
 
     directory.mkdir(parents=True, exist_ok=True)
@@ -920,7 +942,7 @@ Each hex file starts with a comment line and then holds one value per line.
 
 | File | Line |
 |---|---|
-| setup.hex | sample cycles, bus entries, beam_id, epochs, latency flag, throughput flag, entry of the word that may be dropped in a flush (all ones for none), initial fabric reset cycles, slips, expected slot samples |
+| setup.hex | sample cycles, bus entries, beam_id, epochs, latency flag, throughput flag, entry of the word that may be dropped in a flush (all ones for none), initial fabric reset cycles, slips, expected slot samples, fewest and most drops among the words that may be dropped |
 | samples.hex | one sample cycle: rst_sample_n, in_valid, in_frame, a zero bit, in_i, in_q |
 | bus.hex | kind (1 bus word, 2 fabric reset), expected drop event (0 none, 1 must, 2 may, 3 decides the branch), fabric cycle, word or reset length |
 | epochs.hex | aligning strobe cycle, end cycle, index of its first frame in frames.hex, frames from frame 16 on |

@@ -89,6 +89,8 @@ module channelizer_tb;
   int slip_count;
   int either_entry;
   int initial_fabric_reset;
+  int fewest_drops;
+  int most_drops;
   bit print_latency;
   bit print_throughput;
   bit loaded;
@@ -128,6 +130,8 @@ module channelizer_tb;
     either_entry = (setup[6] == 32'hFFFFFFFF) ? -1 : int'(setup[6]);
     initial_fabric_reset = int'(setup[7]);
     slip_count = int'(setup[8]);
+    fewest_drops = int'(setup[10]);
+    most_drops = int'(setup[11]);
     if (line_count < 100 || line_count > MAX_LINES || epoch_count > MAX_EPOCHS || slip_count > MAX_SLIPS) begin
       $display("BENCH FAIL cannot read the case files of run %s", test_name);
       $finish;
@@ -565,6 +569,10 @@ module channelizer_tb;
     end
     if (next_entry < entry_count) begin
       fail($sformatf("only %0d of %0d bus entries were played", next_entry, entry_count));
+    end
+    if (may_drops < fewest_drops || may_drops > most_drops) begin
+      fail($sformatf("%0d remaps dropped in the long burst, expected %0d to %0d", may_drops, fewest_drops,
+                     most_drops));
     end
     if (bus_checks == 0 || bus_delay_low != bus_delay_high) begin
       fail($sformatf("bus delay not constant: %0d to %0d fabric cycles", bus_delay_low, bus_delay_high));

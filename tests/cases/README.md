@@ -22,7 +22,7 @@ Each hex file starts with a comment line and then holds one value per line.
 
 | File | Line |
 |---|---|
-| setup.hex | sample cycles, bus entries, beam_id, epochs, latency flag, throughput flag, entry of the word that may be dropped in a flush (all ones for none), initial fabric reset cycles, slips, expected slot samples |
+| setup.hex | sample cycles, bus entries, beam_id, epochs, latency flag, throughput flag, entry of the word that may be dropped in a flush (all ones for none), initial fabric reset cycles, slips, expected slot samples, fewest and most drops among the words that may be dropped |
 | samples.hex | one sample cycle: rst_sample_n, in_valid, in_frame, a zero bit, in_i, in_q |
 | bus.hex | kind (1 bus word, 2 fabric reset), expected drop event (0 none, 1 must, 2 may, 3 decides the branch), fabric cycle, word or reset length |
 | epochs.hex | aligning strobe cycle, end cycle, index of its first frame in frames.hex, frames from frame 16 on |
