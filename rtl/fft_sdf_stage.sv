@@ -1,0 +1,261 @@
+// One halving radix-2 stage of the transform, single-path delay feedback.
+// Elements L = 32 >> STAGE apart meet in the butterfly. While the first L
+// elements of a group pass, the delay line fills with them and the stage emits
+// the lower outputs of the group before. During the second L it emits the upper
+// outputs and refills the delay line with the halved differences, which come
+// out rotated one group later.
+module fft_sdf_stage #(
+  parameter int STAGE = 1
+) (
+  input  logic               clk,
+  input  logic               reset_n,
+  input  logic               start_now,
+  input  logic               start_next,
+  input  logic               lower_start_next,
+  input  logic signed [15:0] in_real,
+  input  logic signed [15:0] in_imag,
+  output logic signed [15:0] out_real,
+  output logic signed [15:0] out_imag
+);
+
+  import channelizer_tables_pkg::TWIDDLE_REAL;
+  import channelizer_tables_pkg::TWIDDLE_IMAG;
+
+  localparam int SPAN_BITS = 5 - STAGE;
+  localparam int SPAN = 1 << SPAN_BITS;
+  localparam int LOWER_BITS = (SPAN_BITS > 0) ? SPAN_BITS : 1;
+  localparam int GROUPS = 8;
+  localparam int GROUP_BITS = 16 / GROUPS;
+
+  // Position of the element at the input. Element 0 of a frame comes with
+  // start_now in stage 1 and is announced a cycle ahead by start_next in the
+  // later stages.
+  logic [4:0] frame_phase;
+  logic [4:0] position_next;
+
+  always_comb begin
+    if (start_next) begin
+      position_next = 5'd0;
+    end else if (start_now) begin
+      position_next = 5'd1;
+    end else begin
+      position_next = frame_phase + 5'd1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_phase <= 5'd0;
+    end else begin
+      frame_phase <= position_next;
+    end
+  end
+
+  // Selects, one copy for each group of bits, kept apart so that no copy
+  // drives more than 15 loads. In stage 1 start_now forces the first half,
+  // because element 0 enters before the count knows of it.
+  logic              upper_next;
+  logic [GROUPS-1:0] frame_phase_store;
+  logic [GROUPS-1:0] frame_phase_upper;
+  logic [GROUPS-1:0] frame_phase_turn;
+  logic [GROUPS-1:0] store_difference;
+  logic [GROUPS-1:0] take_upper;
+
+  assign upper_next = position_next[SPAN_BITS];
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        frame_phase_store[group] <= 1'b0;
+        frame_phase_upper[group] <= 1'b0;
+      end else begin
+        frame_phase_store[group] <= upper_next;
+        frame_phase_upper[group] <= upper_next;
+      end
+    end
+
+    assign store_difference[group] = frame_phase_store[group] & ~start_now;
+    assign take_upper[group] = frame_phase_upper[group] & ~start_now;
+  end
+
+  // Rotated lower outputs, j other than 0 or j = 1 in stage 4. They take j
+  // from their own count, which restarts L cycles after the input count. A
+  // realignment that cuts the next frame short then still leaves the lower
+  // outputs of the frame before with their own twiddles.
+  logic [LOWER_BITS-1:0] frame_phase_lower;
+
+  if (STAGE <= 4) begin : g_turn
+    logic [LOWER_BITS-1:0] lower_next;
+    logic                  turn_next;
+
+    assign lower_next = lower_start_next ? '0 : frame_phase_lower + 1'b1;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        frame_phase_lower <= '0;
+      end else begin
+        frame_phase_lower <= lower_next;
+      end
+    end
+
+    assign turn_next = lower_next != '0;
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+          frame_phase_turn[group] <= 1'b0;
+        end else begin
+          frame_phase_turn[group] <= turn_next;
+        end
+      end
+    end
+  end else begin : g_straight
+    assign frame_phase_turn = '0;
+  end
+
+  // butterfly
+  logic signed [15:0] delay_real [0:SPAN-1];
+  logic signed [15:0] delay_imag [0:SPAN-1];
+  logic signed [15:0] early_real;
+  logic signed [15:0] early_imag;
+
+  assign early_real = delay_real[SPAN-1];
+  assign early_imag = delay_imag[SPAN-1];
+
+  // Halving rounds to nearest even by adding bit 1 of the exact result
+  // before the shift, which keeps it to one carry chain.
+  logic sum_round_real;
+  logic sum_round_imag;
+  logic difference_round_real;
+  logic difference_round_imag;
+
+  assign sum_round_real = early_real[1] ^ in_real[1] ^ (early_real[0] & in_real[0]);
+  assign sum_round_imag = early_imag[1] ^ in_imag[1] ^ (early_imag[0] & in_imag[0]);
+  assign difference_round_real = early_real[1] ^ in_real[1] ^ (~early_real[0] & in_real[0]);
+  assign difference_round_imag = early_imag[1] ^ in_imag[1] ^ (~early_imag[0] & in_imag[0]);
+
+  logic [17:0] sum_total_real;
+  logic [17:0] sum_total_imag;
+  logic [17:0] difference_total_real;
+  logic [17:0] difference_total_imag;
+
+  assign sum_total_real = 18'(early_real) + 18'(in_real) + 18'(sum_round_real);
+  assign sum_total_imag = 18'(early_imag) + 18'(in_imag) + 18'(sum_round_imag);
+  assign difference_total_real = 18'(early_real) - 18'(in_real) + 18'(difference_round_real);
+  assign difference_total_imag = 18'(early_imag) - 18'(in_imag) + 18'(difference_round_imag);
+
+  logic signed [15:0] sum_real;
+  logic signed [15:0] sum_imag;
+  logic signed [15:0] difference_real;
+  logic signed [15:0] difference_imag;
+
+  assign sum_real = halve(sum_total_real);
+  assign sum_imag = halve(sum_total_imag);
+  assign difference_real = halve(difference_total_real);
+  assign difference_imag = halve(difference_total_imag);
+
+  // delay line
+  always_ff @(posedge clk) begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      if (store_difference[bit_index / GROUP_BITS]) begin
+        delay_real[0][bit_index] <= difference_real[bit_index];
+        delay_imag[0][bit_index] <= difference_imag[bit_index];
+      end else begin
+        delay_real[0][bit_index] <= in_real[bit_index];
+        delay_imag[0][bit_index] <= in_imag[bit_index];
+      end
+    end
+    for (int index = 1; index < SPAN; index++) begin
+      delay_real[index] <= delay_real[index-1];
+      delay_imag[index] <= delay_imag[index-1];
+    end
+  end
+
+  // Rotation of the lower outputs. The rotation starts two cycles before its
+  // result is due, so it reads the delay line two places early.
+  logic signed [15:0] turned_real;
+  logic signed [15:0] turned_imag;
+
+  if (STAGE <= 2) begin : g_twiddle
+    // Table index, a cycle ahead of the multiplier's own twiddle register.
+    // Each copy reads the upper or lower six bits of one part.
+    logic [SPAN_BITS-1:0] frame_phase_twiddle [0:3];
+    logic [SPAN_BITS-1:0] index_next;
+
+    assign index_next = frame_phase_lower + SPAN_BITS'(4);
+
+    for (genvar copy = 0; copy < 4; copy++) begin : g_index
+      (* keep *)
+      always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+          frame_phase_twiddle[copy] <= '0;
+        end else begin
+          frame_phase_twiddle[copy] <= index_next;
+        end
+      end
+    end
+
+    logic signed [11:0] entry [0:3];
+
+    assign entry[0] = TWIDDLE_REAL[4'(frame_phase_twiddle[0]) << (STAGE - 1)];
+    assign entry[1] = TWIDDLE_REAL[4'(frame_phase_twiddle[1]) << (STAGE - 1)];
+    assign entry[2] = TWIDDLE_IMAG[4'(frame_phase_twiddle[2]) << (STAGE - 1)];
+    assign entry[3] = TWIDDLE_IMAG[4'(frame_phase_twiddle[3]) << (STAGE - 1)];
+
+    twiddle_multiplier u_multiplier (
+      .clk               (clk),
+      .reset_n           (reset_n),
+      .data_real         (delay_real[SPAN-3]),
+      .data_imag         (delay_imag[SPAN-3]),
+      .twiddle_real_next ({entry[1][11:6], entry[0][5:0]}),
+      .twiddle_imag_next ({entry[3][11:6], entry[2][5:0]}),
+      .product_real      (turned_real),
+      .product_imag      (turned_imag)
+    );
+  end else if (STAGE == 3) begin : g_eighth
+    eighth_turn_rotator u_rotator (
+      .clk          (clk),
+      .reset_n      (reset_n),
+      .eighth_next  (frame_phase_lower + 2'd3),
+      .data_real    (delay_real[SPAN-3]),
+      .data_imag    (delay_imag[SPAN-3]),
+      .product_real (turned_real),
+      .product_imag (turned_imag)
+    );
+  end else if (STAGE == 4) begin : g_minus_j
+    assign turned_real = early_imag;
+    assign turned_imag = (early_real == -16'sd32768) ? 16'sd32767 : -early_real;
+  end else begin : g_no_rotation
+    assign turned_real = early_real;
+    assign turned_imag = early_imag;
+  end
+
+  // output
+  always_ff @(posedge clk) begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      if (take_upper[bit_index / GROUP_BITS]) begin
+        out_real[bit_index] <= sum_real[bit_index];
+        out_imag[bit_index] <= sum_imag[bit_index];
+      end else if (frame_phase_turn[bit_index / GROUP_BITS]) begin
+        out_real[bit_index] <= turned_real[bit_index];
+        out_imag[bit_index] <= turned_imag[bit_index];
+      end else begin
+        out_real[bit_index] <= early_real[bit_index];
+        out_imag[bit_index] <= early_imag[bit_index];
+      end
+    end
+  end
+
+  // Only 32767 - (-32768) overflows, as 32767.5 rounds up to 32768.
+  function automatic logic signed [15:0] halve(input logic [17:0] total);
+    if (!total[17] && total[16]) begin
+      return 16'sd32767;
+    end
+    return total[16:1];
+  endfunction
+
+endmodule
