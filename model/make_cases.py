@@ -130,7 +130,8 @@ class FullScaleSource:
             value = 2047 if model.COEFFICIENTS[position] >= 0 else -2048
             sample = (value, -value - 1)
         elif kind.startswith("stage"):
-            # Branch signs that meet as 32767 and -32768 in one butterfly stage
+            # Branch signs that meet as 32767 and -32768 in one butterfly stage,
+            # with Q of the opposite sign to I
             stage = int(kind[5])
             branch = position % 32
             sign = 1 if branch % (64 >> stage) < (32 >> stage) else -1
@@ -138,8 +139,7 @@ class FullScaleSource:
                 sign = -sign
             if model.COEFFICIENTS[position] < 0:
                 sign = -sign
-            value = 2047 if sign > 0 else -2048
-            sample = (value, value)
+            sample = (2047 if sign > 0 else -2048, -2048 if sign > 0 else 2047)
         elif kind == "square":
             real = 2047 if n % 32 < 16 else -2048
             imag = 2047 if (n + 8) % 32 < 16 else -2048
@@ -821,10 +821,11 @@ def collision(attempt):
 def fullscale(attempt):
     run = Run("fullscale", 4, 71, "full-scale inputs through every saturating rounding, delays at zero")
     begin(run)
-    pattern = ["matched_low", "square", "stage2", "random", "stage3", "matched_high", "stage4neg", "tone1",
-               "stage5", "random", "tone16", "stage4", "matched_low", "stage1neg", "tone5"]
+    pattern = ["tone5", "tone16", "matched_low", "stage1", "stage2", "stage3", "stage4", "stage5", "random",
+               "matched_high", "stage1neg", "stage2neg", "stage3neg", "stage4neg", "stage5neg", "tone1", "square",
+               "random"]
     run.source = FullScaleSource(13, 0, pattern)
-    run.samples(16 * 128)
+    run.samples(16 * 8 * len(pattern) + 16)
     run.align()
     run.remap(0, 17, 0, 0, [fragment(32, 1)], "every bin one slot up")
     return run

@@ -12,7 +12,7 @@ run of the testbench (`+test=NAME`) reads the directory of its name.
 | common_start | common start of a carrier over old and new delays | 3338 | 88 | bus_cycles, cycles_per_frame |
 | burst | eight back-to-back remaps, a longer burst, delay 15, other words | 2698 | 68 | bus_cycles, cycles_per_frame |
 | collision | two bins on one queue entry, across frames and within a frame | 2570 | 64 | bus_cycles, cycles_per_frame |
-| fullscale | full-scale inputs through every saturating rounding, delays at zero | 4106 | 112 | bus_cycles, cycles_per_frame, latency_cycles |
+| fullscale | full-scale inputs through every saturating rounding, delays at zero | 4650 | 129 | bus_cycles, cycles_per_frame, latency_cycles |
 | reset_sample | sample reset alone in mid-traffic, accesses in the first cycles after it | 2740 | 52 | bus_cycles |
 | reset_parity | delay-14 remap right after a sample reset, reset phase moved by 16 samples | 2758 | 36 | bus_cycles |
 | reset_fabric | fabric reset alone in mid-traffic, accesses in the first cycle after it | 2698 | 68 | bus_cycles |
