@@ -29,6 +29,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
+# The RTL uses SystemVerilog that Yosys's own reader lacks (unpacked array
+# parameters in the table package), so slang reads it.
+export SYNTH_HDL_FRONTEND = slang
+
 # The flow SDC sources the functional one, so the period is given here rather
 # than found by the platform's scan of SDC_FILE.
 export ABC_CLOCK_PERIOD_IN_PS = 7350
@@ -58,7 +62,8 @@ export DONT_USE_CELLS += $(FLOW_DONT_USE) sg13g2_sdfbbp_1 \
 # keeps the register names that the constraints and checks look for.
 export SYNTH_HIERARCHICAL = 0
 
-export NUM_CORES ?= 4
+# Placement and repair results depend on the thread count, so it is fixed
+export NUM_CORES = 4
 
 # Floorplan (01_floorplan)
 # Standard cells, counted at their scan size, plus the six macros fill this

@@ -95,14 +95,38 @@ foreach row [$block getRows] {
         if {[overlaps [$row getBBox] $keepout]} { fault "row [$row getName] enters the halo of [lindex $keepout 0]" }
     }
 }
+# Cells are judged once they sit on rows; after global placement only the
+# rows and the blockages keep them out.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set intruders 0
+set off_rows 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    lassign [$inst getLocation] x y
+    if {($y - [$core yMin]) % $row_height} { incr off_rows }
     foreach keepout $keepouts {
         if {[overlaps [$inst getBBox] $keepout]} { incr intruders }
     }
 }
-if {$intruders} { fault "$intruders cells lie within a macro halo" }
+if {$off_rows} {
+    puts "Cells: $off_rows not on rows yet, halos checked on rows and blockages only"
+} elseif {$intruders} {
+    fault "$intruders cells lie within a macro halo"
+}
+set blocked 0
+foreach blockage [$block getBlockages] {
+    foreach keepout $keepouts {
+        set box [$blockage getBBox]
+        lassign $keepout name lx ly ux uy
+        if {[$box xMin] <= [expr {max($lx, [$core xMin]) + 1}] && [$box xMax] >= [expr {min($ux, [$core xMax]) - 1}] &&
+            [$box yMin] <= [expr {max($ly, [$core yMin]) + 1}] && [$box yMax] >= [expr {min($uy, [$core yMax]) - 1}]} {
+            incr blocked
+        }
+    }
+}
+if {$blocked < [llength $keepouts]} {
+    fault "[expr {[llength $keepouts] - $blocked}] macro halos have no placement blockage"
+}
 
 # Pins
 # Sample side on the north edge, slot side on the south edge, both between
