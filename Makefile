@@ -47,7 +47,14 @@ endef
 
 KIT_VIEWS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
              $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
-FLOW_SETTINGS := flow/config.mk flow/common.tcl $(wildcard constraints/*.sdc)
+FLOW_SCRIPTS := flow/common.tcl $(wildcard constraints/*.sdc)
+
+# Our stages depend on these settings of flow/config.mk, not on its text
+STAGE_SETTINGS := SRAM_NAME ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES SDC_FILE \
+    FLOW_DONT_USE REMOVE_ABC_BUFFERS NUM_CORES CORE_UTILIZATION CORE_ASPECT_RATIO \
+    CORE_MARGIN_X CORE_MARGIN_Y HISTORY_CHANNEL MACRO_HALO MIN_ROUTING_LAYER \
+    MAX_ROUTING_LAYER GRID_TOP_WIDTH GRID_TOP_PITCH GRID_STRAP_WIDTH GRID_STRAP_PITCH \
+    PLACE_DENSITY
 
 # Synthesis
 # OpenROAD-flow-scripts keeps its own work area; its netlist is copied out
@@ -79,7 +86,7 @@ synth: $(FLOW)/1_synth.v
 # $(call stage,NN_NAME,PREVIOUS,SCRIPT)
 define stage
 $(FLOW)/$(1).inputs: $(FLOW)/$(2) FORCE
-	$$(call stamp,$$@,$(FLOW)/$(2) flow/$(3).tcl $(FLOW_SETTINGS) $(KIT_VIEWS),NUM_CORES=$(NUM_CORES))
+	$$(call stamp,$$@,$(FLOW)/$(2) flow/$(3).tcl $(FLOW_SCRIPTS) $(KIT_VIEWS),$(foreach v,$(STAGE_SETTINGS),'$(v)=$($(v))'))
 
 $(FLOW)/$(1).odb: $(FLOW)/$(1).inputs | $(FLOW)/logs $(FLOW)/reports
 	@echo "stage $(1)"

@@ -9,8 +9,7 @@ export SDC_FILE = $(CONSTRAINTS_DIR)/flow.sdc
 
 # Kit views
 export SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
-SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-STDCELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # The platform folder has no Liberty for the two-port macro, so every view
 # of it is taken from the kit's SRAM library.
@@ -37,8 +36,8 @@ export SYNTH_HDL_FRONTEND = slang
 # than found by the platform's scan of SDC_FILE.
 export ABC_CLOCK_PERIOD_IN_PS = 7350
 
-# The area script maps for delay and met 7 ns on this kit where the speed
-# script missed by more than a nanosecond.
+# ABC's area script, which also maps for delay, gives faster logic on this
+# kit than its speed script.
 export ABC_AREA = 1
 
 # ABC's buffers are removed before placement (01_floorplan) and the resizer
@@ -86,10 +85,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Power grid (03_power_grid)
-# TopMetal1 stripes are the block's supply pins; Metal5 straps run east-west
-# over the macros and cross their Metal4 supply bars.
-export GRID_TOP_WIDTH  = 4.0
-export GRID_TOP_PITCH  = 75.6
+# TopMetal1 stripes are the block's supply pins. Their pitch is nominal and
+# is stretched to fit the core.
+export GRID_TOP_WIDTH = 4.0
+export GRID_TOP_PITCH = 75.6
+
+# Metal5 straps over the macros. At this pitch each macro's VDD part (47 um
+# tall) gets three VDD straps and its VDDARRAY part (84 um) five.
 export GRID_STRAP_WIDTH = 3.0
 export GRID_STRAP_PITCH = 15.0
 

@@ -7,10 +7,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # Metal1 rails under every row, joined by stacked vias to TopMetal1 stripes,
 # which are the block's supply pins. TopMetal2 is left to the chip.
+# The outer stripes sit one stripe width inside the core edges, and the
+# pitch is stretched from its nominal value to fit. A rail end beyond the
+# outer stripe of its net is fed from one side only, and this keeps it to
+# about half a pitch.
+set core [[ord::get_db_block] getCoreArea]
+set core_width [um [$core dx]]
+set edge $::env(GRID_TOP_WIDTH)
+set pairs [expr {round($core_width / $::env(GRID_TOP_PITCH))}]
+set pitch [expr {floor(100 * ($core_width - 2 * $edge) / ($pairs - 0.5)) / 100.0}]
+puts [format "Grid: %d TopMetal1 stripe pairs at %.2f um" $pairs $pitch]
+
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(GRID_TOP_WIDTH) \
-    -pitch $::env(GRID_TOP_PITCH) -offset [expr {$::env(GRID_TOP_PITCH) / 4}] -extend_to_boundary
+    -pitch $pitch -offset $edge -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Macro grid
