@@ -107,7 +107,8 @@ place: detail_place
 
 # Checks
 # The placed design against the floorplan and scan targets
-check-floorplan: $(FLOW)/05_global_place.odb
+CHECK_DATABASE ?= $(FLOW)/06_detail_place.odb
+check-floorplan: $(CHECK_DATABASE)
 	DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/logs/check_floorplan.log
 
 # CI: the flow through global placement, failing on an unconstrained

@@ -93,7 +93,8 @@ proc report_setup {} {
     foreach path $paths {
         set clock [get_property $path endpoint_clock]
         set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
-        puts [format "Setup %-12s slack %7.3f ns  %s -> %s" $clock [get_property $path slack] \
+        set check [expr {[$path is_path_delay] ? "max_delay" : [$path check_role]}]
+        puts [format "Slack %-10s %-9s %7.3f ns  %s -> %s" $clock $check [get_property $path slack] \
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
     report_tns -max

@@ -45,8 +45,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-set site_width 0.48
-set row_height 3.78
+foreach lib [$db getLibs] {
+    set site [$lib findSite CoreSite]
+    if {$site ne "NULL"} break
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
 set aspect $::env(CORE_ASPECT_RATIO)
