@@ -167,7 +167,10 @@ evt_frame_slip pulses high for one cycle:
   next strobe aligns it.
 
 Either way the warm-up starts again, so the output stream stops and resumes
-after a fixed time (see "Warm-up" below). The active map is kept.
+after a fixed time (see "Warm-up" below). The active map is kept, and so are
+remaps that are expanded but not yet applied (a batch cut short by the slip
+applies one frame later). The records and hold-off counts are cleared, since
+the queue is drained during the warm-up anyway.
 
 Slot output
 -----------
@@ -271,11 +274,17 @@ Rate
 
 Apply time
   Each remap is applied at one input-frame boundary, the same for all its
-  bins. A remap is expanded in the sample domain eight cycles after it leaves
-  the FIFO. Remaps expanded before the boundary of input frame ``M - 1`` are
-  applied at the boundary of input frame ``M``. The exact cycle counts from a
-  word on bus_in to its boundary, and from the boundary to the output stream,
-  are given in the table under "Timing constants".
+  bins. The loader takes a remap out of the FIFO only in phases 1 to 25 of a
+  switch frame, at most one every eight cycles, and spends eight cycles
+  expanding it. A remap taken out of the FIFO during switch frame ``n`` is
+  applied at the boundary of input frame ``n + 2``. The cycle counts behind
+  this rule are in the table under "Timing constants".
+
+Two remaps in one batch
+  A bin covered by two remaps that apply at the same boundary takes the later
+  remap's slot, delay and start. It still counts in the common start of the
+  earlier remap, so the earlier carrier waits for that bin's queued frames
+  too.
 
 Common start
   A carrier moves at one boundary of the output frames. For a remap applied
@@ -298,17 +307,36 @@ and bins 4 to 7 up to frame 109.
 Timing constants
 ----------------
 
+The figures below hold in every run of the testbench at RTL. A clk_sample
+cycle is 7.35 ns and a clk_fabric cycle 10 ns.
+
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Cycles
-   * - latency, sample ``16m + 15`` on in_* to slot 0 of output frame ``m`` on out_*
-     - to be measured
-   * - switch boundary of input frame ``m + 1`` before slot 0 of output frame ``m`` on out_*
-     - to be set by the RTL
-   * - remap on bus_in to remap expanded in the sample domain
-     - to be set by the RTL
+     - Value
+   * - sample ``16m + 15`` on in_* to slot 0 of output frame ``m`` on out_*, all delays zero
+     - 50 cycles
+   * - boundary of input frame ``m + 1`` (the clock edge that loads the map) to slot 0 of output frame ``m`` on out_*
+     - 5 cycles
+   * - remap on bus_in to the word in the FIFO
+     - 2 fabric edges (stage one, then the FIFO)
+   * - word in the FIFO to the loader seeing it
+     - 3 clk_sample edges, 4 when a synchronizer resolves late
+   * - loader's pop window
+     - phases 1 to 25 of the switch frame, one pop every 8 cycles
+   * - pop in switch frame ``n`` to the boundary that applies it
+     - the boundary of input frame ``n + 2``
+   * - bus_in to bus_out
+     - exactly 2 fabric cycles
+   * - remap on bus_in to evt_config_drop for a dropped or rejected remap
+     - 2 fabric cycles
+   * - strobe sample on in_* to evt_frame_slip and a realignment
+     - 1 cycle
+   * - end of a fabric reset alone to the FIFO taking remaps again
+     - at most 13 fabric cycles
+   * - end of a sample reset alone to the FIFO taking remaps again
+     - at most 16 fabric cycles
 
 Resets
 ------
@@ -328,8 +356,9 @@ Sample reset alone
 
 Fabric reset alone
   Both bus stages are cleared and evt_config_drop is low. The FIFO is flushed,
-  with its remaps lost. The active map, remaps already expanded and the data
-  path are not touched, and the slot stream goes on. In the first fabric cycle
+  with its remaps lost. The active map, the data path and any remap that has
+  already left the FIFO (even one still being expanded) are not touched, and
+  the slot stream goes on. In the first fabric cycle
   after the reset ends, bus_in is taken into stage one. Remaps for this beam
   are dropped with evt_config_drop until the flush handshake has finished.
 

@@ -116,6 +116,13 @@ table. With the table entry ``(cr, ci)`` for the exponent ``e``,
 ``re = sat(rne(a_re * cr - a_im * ci, 11), 16)``,
 ``im = sat(rne(a_re * ci + a_im * cr, 11), 16)``.
 
+Each of stages 1 to 3 has one twiddle multiplier. In stages 1 and 2 it is a
+general complex multiplier fed from the table. Stage 3 only ever needs the
+entries ``(c, -c)``, ``(0, -2048)`` and ``(-c, -c)`` with ``c = 1448``, so its
+multiplier multiplies a sum or a difference of the two parts by the constant
+1448 and does ``-j`` exactly. The result is the same, bit for bit, and it saves
+about 2,200 cells.
+
 In stage 4 the only rotation is by ``-j``, done exactly as
 ``(a_re + j a_im) -> (a_im - j a_re)`` with the negation saturated. Stage 5 has
 no rotation. Output ``i`` (0 to 31) of a frame is bin ``k = bitrev5(i)``, so
