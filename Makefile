@@ -30,7 +30,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 SIGNOFF_CONFIG := signoff/channelizer.toml
 
 .PHONY: all synth floorplan scan_replace power_grid clock_gates global_place detail_place place
-.PHONY: ci-place check-floorplan images early early-inputs clean-flow FORCE
+.PHONY: ci-place check-floorplan images early early-inputs clean-flow FORCE ci
 
 all: place
 
@@ -129,3 +129,17 @@ early: early-inputs
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# Clock tree, routing, ECO, GDS, hand-off and sign-off
+include flow/backend.mk
+
+# CI
+# The testbench with mutants, the flow through global placement with its
+# checks, the early sign-off run on the placed database and the four-state
+# reset check on the synthesized netlist. Each signoff run --only gets its own
+# output folder, since a run empties it.
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+	$(MAKE) --no-print-directory ci-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/05_global_place.odb
+	scripts/reset_xcheck.sh $(FLOW)/1_synth.v
