@@ -96,4 +96,7 @@ export GRID_STRAP_WIDTH = 3.0
 export GRID_STRAP_PITCH = 15.0
 
 # Placement (05_global_place, 06_detail_place)
+# The fanout limit of 8 is the kit Liberty's default_max_fanout. The SDC
+# states it again (set_max_fanout), so that repair_design holds every net,
+# scan_en and the resets included, to the figure that sign-off checks.
 export PLACE_DENSITY = 0.62
