@@ -1,5 +1,4 @@
-# Holds a placed database ($DATABASE) and the flow settings to the floorplan
-# and scan targets of the plan. Run through 'make check-floorplan'.
+# Floorplan and scan targets on a placed database ($DATABASE)
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 read_db $::env(DATABASE)
@@ -155,7 +154,7 @@ foreach term [$block getBTerms] {
     foreach {pattern edge} $sides {
         if {[regexp $pattern $name]} { set side $edge; break }
     }
-    if {$side eq ""} { fault "port $name has no side in the plan"; continue }
+    if {$side eq ""} { fault "port $name has no assigned side"; continue }
     set pins [$term getBPins]
     if {![llength $pins]} { fault "port $name is not placed"; continue }
     foreach bpin $pins {
