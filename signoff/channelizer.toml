@@ -17,3 +17,11 @@ sdc = ["constraints/shift.sdc"]
 
 [power]
 workload = "test=workload"
+
+# Scan chains are stitched by location after placement (07_scan_chains), so
+# the RTL has the ports with scan_out tied low and the layout has the chains.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and scan_out is tied low in the RTL"
