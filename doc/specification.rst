@@ -486,8 +486,12 @@ rows), so the die is about 1,785 x 1,191 um. The core is rounded to whole
 sites and rows.
 
 The first synthesis sets the exact figure. The floorplan stage computes the
-outline from the synthesized netlist in the same way, and its report fills
-this table.
+outline from the synthesized netlist in the same way. The synthesized design
+is larger than the estimate: the eight 12x14 multipliers of the filter take
+about 1,800 cells each, and the switch and loader hold about 2,000 flip-flops
+of map, records, shadows and packet masks, against 3,300 cells planned for
+both. So the planned size is corrected to these figures, not cut, and the
+die grows with it.
 
 .. list-table:: Outline from the first synthesis
    :header-rows: 1
@@ -497,22 +501,22 @@ this table.
      - First synthesis
    * - cells
      - 31,000
-     - not yet measured
+     - 45,004 (92,430 with ABC's buffers, removed at the floorplan)
    * - flip-flops
      - 4,000
-     - not yet measured
+     - 6,562
    * - cell area at scan size (um2)
      - 524,000
-     - not yet measured
+     - 817,852
    * - core (um)
      - 1,769 x 1,176
-     - not yet measured
+     - 1,991.04 x 1,323.00
    * - die (um)
      - 1,785 x 1,191
-     - not yet measured
+     - 2,006.40 x 1,338.12
    * - utilization of the core
      - 53%
-     - not yet measured
+     - 53.0% at the floorplan, 54.1% after placement
 
 Macros
 ~~~~~~
