@@ -1,0 +1,29 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slacks are at the
+slow corner for setup and at the fast corner for hold, in ns; TNS in ns;
+overflow is the global router's; DRC counts the detailed router's markers.
+The record of each run is the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk_sample
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - first_placement
+     - 58151de
+     - detailed placement, ideal clocks
+     - +0.325
+     - 0
+     - not run
+     - not run
+     - not run
+     - 817,852 (at scan size, before repair)
