@@ -165,7 +165,8 @@ and the design now handles each as below.
      - yes
      - in_frame marks the first sample of every even frame, every 32
        samples, and a strobe anywhere else is a slip.
-     - slip
+     - reset_parity (two resets ending 16 samples apart give the same
+       output), slip
    * - 6
      - A remap sent just after a sample reset could be lost without a drop
        event.
