@@ -288,6 +288,7 @@ module remap_loader (
   logic [2:0] scan_tail;
   logic       scan_done;
   (* keep *) logic [HALF-1:0] bin_index_scan_member;
+  (* keep *) logic [HALF-1:0] bin_index_scan_member_upper;
   (* keep *) logic [HALF-1:0] bin_index_scan_target;
 
   assign scan_done = scan_tail[2];
@@ -312,6 +313,17 @@ module remap_loader (
       bin_index_scan_member <= '0;
     end else begin
       bin_index_scan_member <= {bin_index_scan_member[HALF-2:0] & {(HALF-1){~frame_start}}, frame_start};
+    end
+  end
+
+  // Synthesis spreads each position bit over about three times the gates that
+  // the selects below suggest, so the upper half of the bins gets its own copy.
+  (* keep *)
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bin_index_scan_member_upper <= '0;
+    end else begin
+      bin_index_scan_member_upper <= {bin_index_scan_member_upper[HALF-2:0] & {(HALF-1){~frame_start}}, frame_start};
     end
   end
 
@@ -351,7 +363,7 @@ module remap_loader (
       member_selected[4*half +: 4] = 4'd0;
       target_selected[4*half +: 4] = 4'd0;
       for (int step = 0; step < HALF; step++) begin
-        member_selected[4*half +: 4] = member_selected[4*half +: 4] | ({4{bin_index_scan_member[step]}} & batch_member[4*(HALF*half+step) +: 4]);
+        member_selected[4*half +: 4] = member_selected[4*half +: 4] | ({4{half == 0 ? bin_index_scan_member[step] : bin_index_scan_member_upper[step]}} & batch_member[4*(HALF*half+step) +: 4]);
         target_selected[4*half +: 4] = target_selected[4*half +: 4] | ({4{bin_index_scan_target[step]}} & batch_target[HALF*half + step]);
       end
     end

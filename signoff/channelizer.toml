@@ -25,3 +25,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and scan_out is tied low in the RTL"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through each domain's reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_remap_crossing.read_gray*", "u_remap_crossing.write_gray*", "u_remap_crossing.stop_request*", "u_remap_crossing.flush_ack*", "u_remap_crossing.read_halted*"]
+reason = "Gray pointers and the flush handshake's levels, each bit through a two-stage bit_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_remap_crossing.g_entry*"]
+reason = "FIFO words, loaded into the read side's output register only after the synchronized write pointer shows them"
