@@ -133,6 +133,9 @@ clean-flow:
 # Clock tree, routing, ECO, GDS, hand-off and sign-off
 include flow/backend.mk
 
+# The project's own checks on the final database and netlist
+include scripts/checks.mk
+
 # CI
 # The testbench with mutants, the flow through global placement with its
 # checks, the early sign-off run on the placed database and the four-state
