@@ -18,6 +18,15 @@ The record of each run is the file named in the first column.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - function
+     - 1af3077
+     - RTL: bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - first_placement
      - 58151de
      - detailed placement, ideal clocks
