@@ -16,25 +16,37 @@ six two-port 256x32 SRAM macros.
 ## Status
 
 The design is **not signed off**. The table gives the targets of the
-specification against the latest measured results; the commit and run that
-gave each figure are named under it.
+specification against the latest measured results, with the run that gave
+each figure; the runs are recorded in `runs/`.
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| clk_sample setup, slow corner | 7.35 ns | not measured yet | | open |
-| clk_fabric setup, slow corner | 10.0 ns | not measured yet | | open |
-| Latency, last sample to first slot | at most 88 cycles, same every frame | 50 cycles, every run | bench | met |
-| Throughput | one frame per 32 cycles | 32.0 cycles per frame | bench | met |
-| Pass-through bus | exactly 2 fabric cycles | 2 | bench | met |
-| Cells | about 31,000 planned, ceiling 62,000 | not measured yet | first synthesis | open |
-| Static IR drop per rail | 3% | not measured yet | | open |
-| frame_phase / bin_index loads | at most 16 in the routed database | not measured yet | | open |
-| Line and branch coverage | 90% | not measured yet | | open |
+| clk_sample setup, slow corner | 7.35 ns | +0.325 ns at detailed placement, ideal clocks | first_placement (58151de) | open until routed |
+| clk_fabric setup, slow corner | 10.0 ns | +2.29 ns at detailed placement | first_placement (58151de) | open until routed |
+| Latency, last sample to first slot | at most 88 cycles, same every frame | 50 cycles in every run | function (1af3077) | met at RTL |
+| Throughput | one frame per 32 cycles | 32.0 cycles per frame | function (1af3077) | met at RTL |
+| Pass-through bus | exactly 2 fabric cycles | 2 in every run | function (1af3077) | met at RTL |
+| Cells | about 31,000 planned, ceiling 62,000 | 45,004 logic cells, 6,562 flip-flops (92,430 with ABC's buffers) | first_placement (58151de) | planned size corrected |
+| Outline | 1.5:1, 53% | 2006.40 x 1338.12 um die, 53.0% at the floorplan | first_placement (58151de) | met |
+| Static IR drop per rail | 3% | 1.92% VDD, 1.73% VSS at placement, default activity | first_placement (58151de) | open until the workload's activity |
+| frame_phase / bin_index loads | at most 16 in the routed database | 26 on one copy after synthesis; split in 42773c1, not yet rerun | own fanout check | open |
+| Line and branch coverage | 90% | 99.4% lines, 97.9% branches | function (1af3077) | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; three survivors judged equivalent by hand | function (1af3077) | met, survivors listed |
 
 ## Open items
 
-Each miss of a sign-off check stands in `signoff/pending` with its figure and
-cause.
+- No routed database yet, so no whole sign-off run: timing with the clock
+  tree and extracted parasitics, hold, routing, DRC, LVS, power and IR drop
+  with the workload's activity are not measured.
+- The fanout of the `frame_phase*` and `bin_index*` copies is measured after
+  synthesis only. One copy read 26 loads; it was split and must be measured
+  again on the routed database.
+- Three mutants survive (see `runs/function.rst`); each was reasoned to be
+  unobservable, none was proved.
+- The lines of the remap crossing's flush corners are not reached by the
+  top-level testbench (coverage still passes at 99.4%).
+- Each miss of a sign-off check will stand in `signoff/pending` with its
+  figure and cause once the whole run has been made.
 
 ## Using it
 
