@@ -1,0 +1,107 @@
+# Stages from scan stitching to GDS and the hand-off views, included at the
+# end of the Makefile
+
+HANDOFF := $(BUILD)/handoff
+export HANDOFF_DIR := $(CURDIR)/$(HANDOFF)
+
+# These stages run on more threads than the ones before them
+BACKEND_CORES := 8
+
+# Clock tree (08_clock_tree)
+# The kit's fanout limit of 8 binds the tree as well
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+
+# Hold repair margin over the SDC's 50 ps uncertainty, in every repair
+export HOLD_MARGIN = 0.05
+
+# Global route (09_global_route)
+# Share of each layer's tracks withheld from the global router
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# Detailed route and ECO (10_detail_route, 11_eco)
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export DETAILED_ROUTE_END_ITERATION = 64
+export ROUTED_STAGE = 10_detail_route
+
+# Our stages read these settings too
+STAGE_SETTINGS += BACKEND_CORES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
+    HOLD_MARGIN ROUTING_LAYER_ADJUSTMENTS FILL_CELLS DETAILED_ROUTE_END_ITERATION
+FLOW_SCRIPTS += flow/parasitics.tcl
+
+$(eval $(call stage,07_scan_chains,06_detail_place.odb,scan_chains))
+$(eval $(call stage,08_clock_tree,07_scan_chains.odb,clock_tree))
+$(eval $(call stage,09_global_route,08_clock_tree.odb,global_route))
+$(eval $(call stage,10_detail_route,09_global_route.odb,detail_route))
+$(eval $(call stage,11_eco,10_detail_route.odb,eco))
+$(eval $(call stage,final,11_eco.odb,final))
+
+BACKEND_DATABASES := $(addprefix $(FLOW)/,07_scan_chains.odb 08_clock_tree.odb 09_global_route.odb \
+    10_detail_route.odb 11_eco.odb final.odb)
+$(BACKEND_DATABASES): private NUM_CORES := $(BACKEND_CORES)
+
+.PHONY: scan_chains clock_tree global_route detail_route eco final route gds handoff signoff
+
+route: detail_route
+
+# GDS
+# KLayout takes the LEF paths in its technology file relative to the DEF's
+# folder. A file made for another folder loses every via, with a warning only.
+KLAYOUT_TECH := $(FLOW)/klayout.lyt
+GDS_INPUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/sg13g2.lyt $(KIT_VIEWS) | $(FLOW)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $@ --reference-dir $(FLOW) \
+	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(FLOW)/final.gds: $(FLOW)/final.odb $(KLAYOUT_TECH) $(GDS_INPUTS)
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW)/final.def \
+	    -rd in_files="$(GDS_INPUTS)" -rd seal_file= -rd layer_map= \
+	    -rd out_file=$@.tmp.gds -rd tech_file=$(KLAYOUT_TECH) \
+	    -rm $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/gds.log > /dev/null
+	@grep -q '^\[ERROR' $(FLOW)/logs/gds.log && { grep '^\[ERROR' $(FLOW)/logs/gds.log; exit 1; } || true
+	mv $@.tmp.gds $@
+
+gds: $(FLOW)/final.gds
+
+# Hand-off views
+# The final stage writes the netlist, the abstract and the SPEF. Each
+# Liberty view and each mode's constraints are written in a session of
+# their own, one corner loaded.
+VIEWS = CORNER=$(1) MODE=$(2) VIEW=$(3) NUM_CORES=$(BACKEND_CORES) $(OPENROAD) flow/views.tcl \
+    2>&1 | tee $(FLOW)/logs/views_$(1)_$(2)_$(3).log > /dev/null
+
+$(HANDOFF)/channelizer_slow.lib: $(FLOW)/final.odb flow/views.tcl
+	$(call VIEWS,slow,func,liberty)
+$(HANDOFF)/channelizer_fast.lib: $(FLOW)/final.odb flow/views.tcl
+	$(call VIEWS,fast,func,liberty)
+$(HANDOFF)/channelizer_func.sdc: $(FLOW)/final.odb flow/views.tcl $(wildcard constraints/*.sdc)
+	$(call VIEWS,slow,func,sdc)
+$(HANDOFF)/channelizer_shift.sdc: $(FLOW)/final.odb flow/views.tcl $(wildcard constraints/*.sdc)
+	$(call VIEWS,slow,shift,sdc)
+
+$(HANDOFF)/channelizer.gds: $(FLOW)/final.gds
+	cp $< $@
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/channelizer,.gds .lef .v _slow.spef _fast.spef \
+    _slow.lib _fast.lib _func.sdc _shift.sdc)
+$(filter-out %.lib %.sdc %.gds,$(HANDOFF_VIEWS)): $(FLOW)/final.odb
+
+handoff: $(HANDOFF_VIEWS)
+
+# Sign-off
+# The whole flow to GDS, the sign-off command and the project's own
+# checks. SIGNOFF_CHECKS lists the make targets of those checks. Both
+# parts run even if the first fails, and the target fails if either does.
+SIGNOFF_OUT := $(BUILD)/signoff/channelizer
+SIGNOFF_CHECKS ?= checks
+
+signoff: handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
