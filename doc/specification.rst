@@ -445,7 +445,28 @@ the FIFO words). A chain never leaves its clock domain, so no lockup latches
 are needed. No chain ends on the first stage of a synchronizer, because that
 stage can be metastable after a capture and would drive scan_out directly.
 Chain n runs from scan_in[n] to scan_out[n], and both are on the north edge.
-The chain lengths come from the stitching and are not known yet.
+
+The chains are stitched after placement. Each domain is cut into vertical
+strips that hold equal numbers of flip-flops, one strip a chain, and each
+strip is walked in a serpentine from north to south in bands 20 um tall. A
+synchronizer's first stage is always followed by its own second stage, so it
+drives nothing but that flip-flop. scan_out[n] is buffered from the last
+flip-flop of its chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops per chain
+   * - 0 to 5
+     - clk_sample
+     - 906 or 907
+   * - 6 and 7
+     - clk_fabric
+     - 570
+
+A shift through the longest chain takes 907 cycles, or 36.3 us at 25 MHz.
 
 Floorplan
 ---------

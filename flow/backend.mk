@@ -13,7 +13,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
 
-# Hold repair margin over the SDC's 50 ps uncertainty, in every repair
+# Repair margins over the SDC's uncertainties. Setup gets one after the
+# tree only, ahead of the global-route estimates.
+export SETUP_MARGIN = 0.2
 export HOLD_MARGIN = 0.05
 
 # Global route (09_global_route)
@@ -27,7 +29,7 @@ export ROUTED_STAGE = 10_detail_route
 
 # Our stages read these settings too
 STAGE_SETTINGS += BACKEND_CORES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
-    HOLD_MARGIN ROUTING_LAYER_ADJUSTMENTS FILL_CELLS DETAILED_ROUTE_END_ITERATION
+    SETUP_MARGIN HOLD_MARGIN ROUTING_LAYER_ADJUSTMENTS FILL_CELLS DETAILED_ROUTE_END_ITERATION
 FLOW_SCRIPTS += flow/parasitics.tcl
 
 $(eval $(call stage,07_scan_chains,06_detail_place.odb,scan_chains))
@@ -47,7 +49,9 @@ route: detail_route
 
 # GDS
 # KLayout takes the LEF paths in its technology file relative to the DEF's
-# folder. A file made for another folder loses every via, with a warning only.
+# folder. A file made for another folder loses every via, with a warning
+# only. build is a link, so the DEF is named by its real path, from which
+# the relative paths were computed.
 KLAYOUT_TECH := $(FLOW)/klayout.lyt
 GDS_INPUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
 
@@ -59,7 +63,7 @@ $(KLAYOUT_TECH): $(PLATFORM_DIR)/sg13g2.lyt $(KIT_VIEWS) | $(FLOW)
 
 $(FLOW)/final.gds: $(FLOW)/final.odb $(KLAYOUT_TECH) $(GDS_INPUTS)
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW)/final.def \
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$$(realpath $(FLOW)/final.def) \
 	    -rd in_files="$(GDS_INPUTS)" -rd seal_file= -rd layer_map= \
 	    -rd out_file=$@.tmp.gds -rd tech_file=$(KLAYOUT_TECH) \
 	    -rm $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/gds.log > /dev/null

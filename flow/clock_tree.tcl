@@ -27,10 +27,11 @@ report_clock_latency -scenes slow >> $clock_report
 report_setup
 
 # Timing repair
-# The hold margin covers the difference between placement estimates and
-# extracted parasitics at the fast corner.
+# Setup is repaired with a margin, because global-route parasitics read
+# slower than these placement estimates and repair there is slow. The hold
+# margin covers the step from estimates to extracted parasitics.
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
