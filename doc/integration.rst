@@ -135,32 +135,44 @@ Test
 In functional use scan_en and test_mode must be held at 0. The eight scan
 chains run from scan_in[n] to scan_out[n] on the north edge, chains 0 to 5 on
 clk_sample and 6 and 7 on clk_fabric, and shift at 25 MHz with both scan_en
-and test_mode at 1. The SRAM macros are disabled while scan_en is high. Chain
-lengths will be given with the netlist.
+and test_mode at 1. The SRAM macros are disabled while scan_en is high.
+Chains 0 to 5 hold 906 or 907 flip-flops each and chains 6 and 7 hold 570.
 
 Hand-off views
 --------------
 
-The views are built by the Makefile from the final routed database.
+``make handoff`` builds the views from the final routed database into
+build/handoff. Each Liberty file is written in a session that has only its
+own corner loaded, and without the SDC's input driver, so that the clock
+port's driver is not counted into every arc.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
+     - channelizer.gds
      - the full layout, with the SRAM macros merged
    * - LEF
+     - channelizer.lef
      - outline, pins, and obstructions on Metal1 to TopMetal1
    * - Liberty
+     - channelizer_slow.lib, channelizer_fast.lib
      - timing model of the block at the slow corner (1.08 V, 125 C) and at
-       the fast corner
+       the fast corner (1.32 V, -40 C), functional mode
    * - netlist
-     - Verilog gate netlist with scan, for gate simulation and LVS
+     - channelizer.v
+     - Verilog gate netlist with scan, without fill cells
    * - SPEF
-     - parasitics of the routed block, for flat timing of the chip
+     - channelizer_slow.spef, channelizer_fast.spef
+     - parasitics of the routed block, for flat timing of the chip, with the
+       capacitance scaled by 1.12 and 0.88 from the nominal extraction
    * - SDC
-     - constraints for the two modes, ``func`` and ``shift``
+     - channelizer_func.sdc, channelizer_shift.sdc
+     - constraints for the two modes, written out with each port delay
+       referred to a register clock pin
 
 Sign-off state
 --------------

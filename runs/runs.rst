@@ -36,3 +36,21 @@ The record of each run is the file named in the first column.
      - not run
      - not run
      - 817,852 (at scan size, before repair)
+   * - clock_tree
+     - bbd3008
+     - global route, estimated parasitics
+     - -0.036
+     - -0.05
+     - +0.05
+     - 0
+     - not run
+     - 956,727
+   * - route
+     - 7a6a56a
+     - detailed route, extracted parasitics
+     - -0.081
+     - -0.08
+     - -0.072
+     - 0
+     - 0
+     - 956,776

@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
+set ::clock_tree_built 1
+load_stage
+
+set handoff $::env(HANDOFF_DIR)
+file mkdir $handoff
+connect_supplies
+
+# Database and DEF for the GDS
+save_stage
+write_def $::env(FLOW_DIR)/$::env(STAGE).def
+
+# Netlist, without fill and other cells that have no function
+write_verilog -remove_cells $::env(FILL_CELLS) $handoff/channelizer.v
+
+# Parasitics, one file per corner
+extract_corners $handoff/channelizer
+
+# Abstract
+write_abstract_lef -bloat_occupied_layers $handoff/channelizer.lef
+
+# Final figures
+report_setup
+report_worst_slack -min
+report_tns -min
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
