@@ -4,6 +4,8 @@ Detailed route and ECO
 The first detailed route of the block, from the global route recorded in
 "Clock tree and global route", with eight threads.
 
+.. image:: ../doc/images/routed.png
+
 Routing
 -------
 
