@@ -92,4 +92,11 @@ report_worst_slack -min
 report_tns -min
 check_antennas -report_file [report_file antennas]
 report_design_area
-save_stage
+
+# Extraction drops the router's patches (min-area fills), so a database
+# that this stage did not route again is passed on as it was read.
+if {$violations > 0} {
+    save_stage
+} else {
+    file copy -force $::env(INPUT) $::env(FLOW_DIR)/$::env(STAGE).odb
+}

@@ -78,5 +78,20 @@ started from 338,823 violations, so we stopped it. Timing repair in the ECO
 stage is switched off until that is understood, and the final database is
 the routed one with the two misses above.
 
+Router patches
+--------------
+
+The first sign-off run found 9,724 minimum-area markers (8,010 on Metal2,
+1,258 on Metal3, 456 on Metal4) that the router had not reported:
+
+::
+
+    Min Area/Metal2: _000047_ at 537.120 501.480 um
+
+extract_parasitics drops the router's patches, and the ECO stage had saved
+its database after extracting. It now passes on the routed database
+unchanged when it routes nothing, and the final stage writes its database
+and DEF before it extracts.
+
 Not checked in this run: the ECO's own routing, and the sign-off timing of
 the final database, which follows in the sign-off run.
