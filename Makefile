@@ -137,12 +137,12 @@ include flow/backend.mk
 include scripts/checks.mk
 
 # CI
-# The testbench with mutants, the flow through global placement with its
+# The testbench with coverage and mutants, the flow through global placement with its
 # checks, the early sign-off run on the placed database and the four-state
 # reset check on the synthesized netlist. Each signoff run --only gets its own
 # output folder, since a run empties it.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 	$(MAKE) --no-print-directory ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/05_global_place.odb
 	scripts/reset_xcheck.sh $(FLOW)/1_synth.v

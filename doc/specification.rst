@@ -429,6 +429,43 @@ and the clock gates sit inside the trees. Skew at the port registers is part
 of sign-off, and the port budgets below are taken against the mean clock
 arrival at those registers.
 
+The trees are built with leaf clusters of at most eight sinks and a buffer
+every 100 um along the trunk. In the routed block, with extracted
+parasitics, the clock arrives at the registers as follows (ns, midpoint of
+early and late):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, all registers
+     - Skew, all registers
+     - Skew, port registers
+   * - clk_sample
+     - slow
+     - 1.72 to 2.35
+     - 0.62
+     - 0.42
+   * - clk_sample
+     - fast
+     - 0.76 to 1.06
+     - 0.30
+     - 0.22
+   * - clk_fabric
+     - slow
+     - 0.95 to 1.14
+     - 0.20
+     - 0.15
+   * - clk_fabric
+     - fast
+     - 0.41 to 0.49
+     - 0.08
+     - 0.07
+
+Every port register is within 0.22 ns of the mean arrival at the port
+registers of its clock, against the 300 ps that sign-off allows.
+
 Scan
 ----
 
@@ -467,6 +504,15 @@ flip-flop of its chain.
      - 570
 
 A shift through the longest chain takes 907 cycles, or 36.3 us at 25 MHz.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 42773c1, the source of the routed layout. The
+routed die is 2,006.40 x 1,338.12 um (2,684,804 um2), a rectangle at 1.50:1
+with its long side east-west, and the core is 1,991.04 x 1,323.00 um. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, and is recorded with that reason.
 
 Floorplan
 ---------
