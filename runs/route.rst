@@ -93,5 +93,41 @@ its database after extracting. It now passes on the routed database
 unchanged when it routes nothing, and the final stage writes its database
 and DEF before it extracts.
 
-Not checked in this run: the ECO's own routing, and the sign-off timing of
-the final database, which follows in the sign-off run.
+Sign-off
+--------
+
+The whole sign-off command ran on the final database with the patches
+missing, and its layout and timing groups ran again once they were back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Without patches
+     - With patches
+   * - routing
+     - FAIL, 9,724 minimum-area markers
+     - PASS
+   * - slack
+     - FAIL
+     - FAIL, setup -0.081 ns (slow), hold -0.072 ns (fast)
+   * - clocks
+     - FAIL
+     - FAIL, 216 ps clock slew at typical on 2 pins
+   * - electrical
+     - FAIL
+     - FAIL, one clock buffer at fanout 16, 8 SRAM read pins at up to 89 fF
+   * - placement, antenna, grid, macros, power, ir
+     - PASS
+     - PASS, static drop 0.14% at 118 mW
+   * - equiv, crossings, gatesim, structure, lvs
+     - PASS
+     - not run again
+
+The hold miss at the slow corner (-0.007 ns) and in shift mode at the fast
+corner (-0.0002 ns) come from the same history write data. The open items
+stand in signoff/pending.
+
+Not checked in this run: the ECO's own routing, and DRC of the GDS with the
+patches back, because the kit's extra rules take over 20 minutes a run on
+this die.

@@ -54,3 +54,12 @@ The record of each run is the file named in the first column.
      - 0
      - 0
      - 956,776
+   * - route, sign-off
+     - 06d6e31
+     - GDS, sign-off layout and timing
+     - -0.081
+     - -0.08
+     - -0.072
+     - 0
+     - 0
+     - 956,777
