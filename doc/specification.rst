@@ -509,8 +509,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 42773c1, the source of the routed layout. The
-routed die is 2,006.40 x 1,338.12 um (2,684,804 um2), a rectangle at 1.50:1
-with its long side east-west, and the core is 1,991.04 x 1,323.00 um. From
+routed die is 2,007.84 x 1,338.12 um (2,686,731 um2), a rectangle at 1.50:1
+with its long side east-west, and the core is 1,992.48 x 1,323.00 um. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, and is recorded with that reason.
 

@@ -11,42 +11,62 @@ carrier can be split across gaps or rebuilt from fragments without a phase
 step. The block runs at 136 MHz (clk_sample) and 100 MHz (clk_fabric), with
 six two-port 256x32 SRAM macros.
 
-![layout](doc/images/layout.png)
+![layout](doc/images/routed.png)
 
 ## Status
 
-The design is **not signed off**. The table gives the targets of the
-specification against the latest measured results, with the run that gave
-each figure; the runs are recorded in `runs/`.
+The design is **not signed off**. It is routed to GDS at commit 06d6e31 (RTL
+frozen at 42773c1), and the layout and timing groups of `signoff run` were
+run on that database (run `first_signoff` in `runs/`); the function and logic
+groups, DRC and LVS were run separately on the same database. The table gives
+the targets of the specification against the latest measured results, with
+the run that gave each figure.
 
-| Target | Limit | Measured | Run (commit) | State |
+| Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| clk_sample setup, slow corner | 7.35 ns | +0.325 ns at detailed placement, ideal clocks | first_placement (58151de) | open until routed |
-| clk_fabric setup, slow corner | 10.0 ns | +2.29 ns at detailed placement | first_placement (58151de) | open until routed |
-| Latency, last sample to first slot | at most 88 cycles, same every frame | 50 cycles in every run | function (1af3077) | met at RTL |
-| Throughput | one frame per 32 cycles | 32.0 cycles per frame | function (1af3077) | met at RTL |
-| Pass-through bus | exactly 2 fabric cycles | 2 in every run | function (1af3077) | met at RTL |
-| Cells | about 31,000 planned, ceiling 62,000 | 45,004 logic cells, 6,562 flip-flops (92,430 with ABC's buffers) | first_placement (58151de) | planned size corrected |
-| Outline | 1.5:1, 53% | 2006.40 x 1338.12 um die, 53.0% at the floorplan | first_placement (58151de) | met |
-| Static IR drop per rail | 3% | 1.92% VDD, 1.73% VSS at placement, default activity | first_placement (58151de) | open until the workload's activity |
-| frame_phase / bin_index loads | at most 16 in the routed database | 26 on one copy after synthesis; split in 42773c1, not yet rerun | own fanout check | open |
-| Line and branch coverage | 90% | 99.4% lines, 97.9% branches | function (1af3077) | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; three survivors judged equivalent by hand | function (1af3077) | met, survivors listed |
+| clk_sample setup, slow corner, extracted | 7.35 ns, 5% OCV | -0.081 ns on one endpoint (reader to tag stage) | first_signoff | open |
+| Hold, fast corner | 0 ns | -0.072 ns on 10 endpoints (history macros' A_DIN) | first_signoff | open |
+| clk_fabric setup, slow corner | 10.0 ns | +2.10 ns | route | met |
+| Shift mode setup and hold | 40 ns | +3.31 ns setup, -0.0002 ns hold at fast | first_signoff | open (hold) |
+| Latency, last sample to first slot | at most 88 cycles, same every frame | 50 cycles in every run | function | met at RTL |
+| Throughput | one frame per 32 cycles | 32.0 cycles per frame | function | met at RTL |
+| Pass-through bus | exactly 2 fabric cycles | 2 in every run | function | met at RTL |
+| Cells | about 31,000 planned, ceiling 62,000 | 45,004 logic cells and 6,562 flip-flops at synthesis; 58,596 placed cells after scan, tree and repair | first_placement, first_signoff | planned size corrected |
+| Outline | 1.5:1, 53% at the floorplan | 2007.84 x 1338.12 um (2,686,731 um2); 53.0% at the floorplan, 58.2% routed | first_signoff | met |
+| Static IR drop per rail | 3% | 0.14% (1.66 mV) at the workload's activity, fed from the TopMetal1 pins | first_signoff | met |
+| Power | none | 118.3 mW at typical, workload run | first_signoff | recorded |
+| Routing | no marker, Metal1 to Metal5 | 0 router violations, 0 antenna violations | first_signoff | met |
+| Clock slew at typical | 150 ps | 216 ps on 2 of 6,578 clock pins | first_signoff | open |
+| Port-register skew | 300 ps of the mean | 271 ps | first_signoff | met |
+| Electrical | fanout 8, Liberty capacitance | one clock buffer at 16; 8 SRAM read pins up to 89 fF against 64 fF | first_signoff | open |
+| frame_phase / bin_index loads | at most 16 in the routed database | 24 on u_remap_loader.bin_index_scan_member[0]; 420 other copies within | own fanout check | open |
+| Clock insertion and skew (own check) | none | clk_sample 1.72 to 2.35 ns at slow, skew 0.62 ns; port registers 0.42 ns | own clocks check | recorded |
+| Line and branch coverage | 90% | 99.4% lines, 97.9% branches | function | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; three survivors reasoned to be unobservable | function | met, survivors listed |
 
 ## Open items
 
-- No routed database yet, so no whole sign-off run: timing with the clock
-  tree and extracted parasitics, hold, routing, DRC, LVS, power and IR drop
-  with the workload's activity are not measured.
-- The fanout of the `frame_phase*` and `bin_index*` copies is measured after
-  synthesis only. One copy read 26 loads; it was split and must be measured
-  again on the routed database.
+Each miss of a sign-off check stands in `signoff/pending` with its figure and
+cause. In short:
+
+- Setup misses by 0.081 ns on one path and hold by up to 0.072 ns at the
+  history macros' write data. The ECO stage repaired both on the extracted
+  database, but the incremental route failed (DRT-1010 on off-grid macro and
+  port pin wires, then 338,823 markers), so the final database is the routed
+  one without the repair (`runs/route.rst`).
+- Two clock pins exceed the 150 ps slew limit, one gated clock root drives 16
+  sinks, and eight SRAM read data pins carry more than their 64 fF limit
+  because their capture registers sit behind wire buffers.
+- The fanout check fails on one copy: synthesis merged registers with the
+  same input into the kept copy `u_remap_loader.bin_index_scan_member[0]`, so
+  it drives 24 loads. The fix is in the RTL and needs a new run.
+- `make signoff` from a clean checkout has not been run yet; the sign-off
+  results above come from the stages built in the working area, each stage
+  once.
 - Three mutants survive (see `runs/function.rst`); each was reasoned to be
   unobservable, none was proved.
 - The lines of the remap crossing's flush corners are not reached by the
   top-level testbench (coverage still passes at 99.4%).
-- Each miss of a sign-off check will stand in `signoff/pending` with its
-  figure and cause once the whole run has been made.
 
 ## Using it
 
