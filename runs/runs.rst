@@ -63,3 +63,12 @@ The record of each run is the file named in the first column.
      - 0
      - 0
      - 956,777
+   * - final_checks
+     - 06d6e31
+     - function, logic and own checks on the final database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

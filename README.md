@@ -16,29 +16,31 @@ six two-port 256x32 SRAM macros.
 ## Status
 
 The design is **not signed off**. It is routed to GDS at commit 06d6e31 (RTL
-frozen at 42773c1), and the layout and timing groups of `signoff run` were
-run on that database (run `first_signoff` in `runs/`); the function and logic
-groups, DRC and LVS were run separately on the same database. The table gives
+frozen at 42773c1). A whole `signoff run` was made on the routed database,
+and its layout and timing groups were run again once the router's patches
+were written back (record `runs/route.rst`, run "route, sign-off"). DRC with
+the patches back, and the function and logic groups on the final database,
+were run separately. The table gives
 the targets of the specification against the latest measured results, with
 the run that gave each figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| clk_sample setup, slow corner, extracted | 7.35 ns, 5% OCV | -0.081 ns on one endpoint (reader to tag stage) | first_signoff | open |
-| Hold, fast corner | 0 ns | -0.072 ns on 10 endpoints (history macros' A_DIN) | first_signoff | open |
+| clk_sample setup, slow corner, extracted | 7.35 ns, 5% OCV | -0.081 ns on one endpoint (reader to tag stage) | route, sign-off | open |
+| Hold, fast corner | 0 ns | -0.072 ns on 10 endpoints (history macros' A_DIN) | route, sign-off | open |
 | clk_fabric setup, slow corner | 10.0 ns | +2.10 ns | route | met |
-| Shift mode setup and hold | 40 ns | +3.31 ns setup, -0.0002 ns hold at fast | first_signoff | open (hold) |
+| Shift mode setup and hold | 40 ns | +3.31 ns setup, -0.0002 ns hold at fast | route, sign-off | open (hold) |
 | Latency, last sample to first slot | at most 88 cycles, same every frame | 50 cycles in every run | function | met at RTL |
 | Throughput | one frame per 32 cycles | 32.0 cycles per frame | function | met at RTL |
 | Pass-through bus | exactly 2 fabric cycles | 2 in every run | function | met at RTL |
-| Cells | about 31,000 planned, ceiling 62,000 | 45,004 logic cells and 6,562 flip-flops at synthesis; 58,596 placed cells after scan, tree and repair | first_placement, first_signoff | planned size corrected |
-| Outline | 1.5:1, 53% at the floorplan | 2007.84 x 1338.12 um (2,686,731 um2); 53.0% at the floorplan, 58.2% routed | first_signoff | met |
-| Static IR drop per rail | 3% | 0.14% (1.66 mV) at the workload's activity, fed from the TopMetal1 pins | first_signoff | met |
-| Power | none | 118.3 mW at typical, workload run | first_signoff | recorded |
-| Routing | no marker, Metal1 to Metal5 | 0 router violations, 0 antenna violations | first_signoff | met |
-| Clock slew at typical | 150 ps | 216 ps on 2 of 6,578 clock pins | first_signoff | open |
-| Port-register skew | 300 ps of the mean | 271 ps | first_signoff | met |
-| Electrical | fanout 8, Liberty capacitance | one clock buffer at 16; 8 SRAM read pins up to 89 fF against 64 fF | first_signoff | open |
+| Cells | about 31,000 planned, ceiling 62,000 | 45,004 logic cells and 6,562 flip-flops at synthesis; 58,596 placed cells after scan, tree and repair | first_placement, route, sign-off | planned size corrected |
+| Outline | 1.5:1, 53% at the floorplan | 2007.84 x 1338.12 um (2,686,731 um2); 53.0% at the floorplan, 58.2% routed | route, sign-off | met |
+| Static IR drop per rail | 3% | 0.14% (1.66 mV) at the workload's activity, fed from the TopMetal1 pins | route, sign-off | met |
+| Power | none | 118.3 mW at typical, workload run | route, sign-off | recorded |
+| Routing | no marker, Metal1 to Metal5 | 0 router violations, 0 antenna violations | route, sign-off | met |
+| Clock slew at typical | 150 ps | 216 ps on 2 of 6,578 clock pins | route, sign-off | open |
+| Port-register skew | 300 ps of the mean | 271 ps | route, sign-off | met |
+| Electrical | fanout 8, Liberty capacitance | one clock buffer at 16; 8 SRAM read pins up to 89 fF against 64 fF | route, sign-off | open |
 | frame_phase / bin_index loads | at most 16 in the routed database | 24 on u_remap_loader.bin_index_scan_member[0]; 420 other copies within | own fanout check | open |
 | Clock insertion and skew (own check) | none | clk_sample 1.72 to 2.35 ns at slow, skew 0.62 ns; port registers 0.42 ns | own clocks check | recorded |
 | Line and branch coverage | 90% | 99.4% lines, 97.9% branches | function | met |
