@@ -33,5 +33,6 @@ loader's frame_start_delayed, which is gone from the netlist) into that kept
 copy. It therefore drives their loads as well. The RTL must keep those
 registers apart too, and the block must be run again.
 
-The latency and four-state checks on the final netlist are listed in the
-README with their result.
+The latency check gave 50 cycles in both runs (LATENCY PASS, bound 88), the
+four-state check found no unknown control output in 400 cycles after reset
+(RESET XCHECK PASS), and LVS passed 10 of 10 items on the final GDS.

@@ -18,9 +18,11 @@ six two-port 256x32 SRAM macros.
 The design is **not signed off**. It is routed to GDS at commit 06d6e31 (RTL
 frozen at 42773c1). A whole `signoff run` was made on the routed database,
 and its layout and timing groups were run again once the router's patches
-were written back (record `runs/route.rst`, run "route, sign-off"). DRC with
-the patches back, and the function and logic groups on the final database,
-were run separately. The table gives
+were written back (record `runs/route.rst`, run "route, sign-off"). The
+function and logic groups and LVS were run again on the final database and
+GDS (record `runs/final_checks.rst`), and all pass. DRC of the final GDS was
+still running when these figures were written; its result is not part of
+this table. The table gives
 the targets of the specification against the latest measured results, with
 the run that gave each figure.
 
@@ -41,6 +43,10 @@ the run that gave each figure.
 | Clock slew at typical | 150 ps | 216 ps on 2 of 6,578 clock pins | route, sign-off | open |
 | Port-register skew | 300 ps of the mean | 271 ps | route, sign-off | met |
 | Electrical | fanout 8, Liberty capacitance | one clock buffer at 16; 8 SRAM read pins up to 89 fF against 64 fF | route, sign-off | open |
+| Latency on the final netlist (own check) | at most 88 cycles | 50 cycles in the fullscale and slip runs | final_checks | met |
+| Scan shift (own check) | every chain flushes | 8 chains of 906/907 (clk_sample) and 570 (clk_fabric) flip-flops, each pattern out after exactly its length | final_checks | met |
+| Four-state reset (own check) | no unknown control output after reset | none in 400 cycles, synthesized and final netlists | final_checks | met |
+| Gate simulation, equivalence, crossings, LVS | pass | all pass on the final netlist and GDS | final_checks, route, sign-off | met |
 | frame_phase / bin_index loads | at most 16 in the routed database | 24 on u_remap_loader.bin_index_scan_member[0]; 420 other copies within | own fanout check | open |
 | Clock insertion and skew (own check) | none | clk_sample 1.72 to 2.35 ns at slow, skew 0.62 ns; port registers 0.42 ns | own clocks check | recorded |
 | Line and branch coverage | 90% | 99.4% lines, 97.9% branches | function | met |
