@@ -36,3 +36,15 @@ registers apart too, and the block must be run again.
 The latency check gave 50 cycles in both runs (LATENCY PASS, bound 88), the
 four-state check found no unknown control output in 400 cycles after reset
 (RESET XCHECK PASS), and LVS passed 10 of 10 items on the final GDS.
+
+DRC of the final GDS was run with the kit's main rules only
+(``[decks] extra_rules = false`` in a scratch copy of the configuration,
+which the command allows above 10,000 cells)::
+
+    PASS  drc          3 of 3 items passed, 699 s
+        note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+        note: density was not checked
+
+An earlier DRC run with the extra rules finished two of its six decks with no
+marker (``Number of DRC errors for maximum rule set: 0``) before it was
+stopped; the other four did not complete.

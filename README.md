@@ -20,9 +20,9 @@ frozen at 42773c1). A whole `signoff run` was made on the routed database,
 and its layout and timing groups were run again once the router's patches
 were written back (record `runs/route.rst`, run "route, sign-off"). The
 function and logic groups and LVS were run again on the final database and
-GDS (record `runs/final_checks.rst`), and all pass. DRC of the final GDS was
-still running when these figures were written; its result is not part of
-this table. The table gives
+GDS (record `runs/final_checks.rst`), and all pass. DRC of the final GDS
+passed the kit's main rules; its extra rules have not completed (two of six
+decks ran clean before their run was stopped). The table gives
 the targets of the specification against the latest measured results, with
 the run that gave each figure.
 
@@ -47,6 +47,8 @@ the run that gave each figure.
 | Scan shift (own check) | every chain flushes | 8 chains of 906/907 (clk_sample) and 570 (clk_fabric) flip-flops, each pattern out after exactly its length | final_checks | met |
 | Four-state reset (own check) | no unknown control output after reset | none in 400 cycles, synthesized and final netlists | final_checks | met |
 | Gate simulation, equivalence, crossings, LVS | pass | all pass on the final netlist and GDS | final_checks, route, sign-off | met |
+| DRC, the kit's main rules | no marker | 3 of 3 items pass on the final GDS | final_checks | met |
+| DRC, the kit's extra rules | no marker | 2 of 6 decks ran clean; 4 not completed | final_checks | open |
 | frame_phase / bin_index loads | at most 16 in the routed database | 24 on u_remap_loader.bin_index_scan_member[0]; 420 other copies within | own fanout check | open |
 | Clock insertion and skew (own check) | none | clk_sample 1.72 to 2.35 ns at slow, skew 0.62 ns; port registers 0.42 ns | own clocks check | recorded |
 | Line and branch coverage | 90% | 99.4% lines, 97.9% branches | function | met |
@@ -69,8 +71,10 @@ cause. In short:
   same input into the kept copy `u_remap_loader.bin_index_scan_member[0]`, so
   it drives 24 loads. The fix is in the RTL and needs a new run.
 - `make signoff` from a clean checkout has not been run yet; the sign-off
-  results above come from the stages built in the working area, each stage
-  once.
+  results above come from the stages built in the working area, and no single
+  whole run covers every group on the final database.
+- DRC with the kit's extra rules has not completed on the final GDS; each of
+  its six decks takes over 20 minutes on this die.
 - Three mutants survive (see `runs/function.rst`); each was reasoned to be
   unobservable, none was proved.
 - The lines of the remap crossing's flush corners are not reached by the
@@ -87,10 +91,11 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the testbench and mutants through `signoff run --only
-lock,design,bench,mutants`, the flow through global placement with its
-checks, `signoff run --early` on the placed database, the floorplan check and
-the four-state reset check.
+It runs the testbench, coverage and mutants through `signoff run --only
+lock,design,bench,coverage,mutants`, the flow through global placement with
+its checks, `signoff run --early` on the placed database, the floorplan check
+and the four-state reset check. From a clean checkout it takes about 20
+minutes with four threads.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 whole sign-off and the project's own checks. It takes hours.
