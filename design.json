@@ -13,6 +13,7 @@
     "rtl/twiddle_multiplier.sv",
     "rtl/fft_sdf_stage.sv",
     "rtl/streaming_fft.sv",
+    "rtl/scan_position.sv",
     "rtl/subchannel_switch.sv",
     "rtl/remap_loader.sv",
     "rtl/fragment_queue.sv",

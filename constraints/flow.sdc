@@ -9,3 +9,12 @@ set test_controls [get_ports {scan_en test_mode}]
 # Static in operation and set up long before a shift or capture, so only bounded
 set_max_delay 7.35 -ignore_clock_latency -from $test_controls
 set_false_path -hold -from $test_controls
+
+# Hold at the SRAMs
+# The macros ask 0.32 ns of hold on their inputs at the fast corner. On the
+# first routed block their write data missed it by up to 0.072 ns, which
+# the placement estimates had met with the flow's 0.05 ns margin: the routed
+# clock reached the macros later than estimated. The flow therefore repairs
+# hold at the macros' clock pins with 0.10 ns more uncertainty than sign-off
+# uses. Setup is unchanged.
+set_clock_uncertainty -hold 0.15 [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]

@@ -356,6 +356,10 @@ Units
    * - sram_2p_256x32, clock_gate, reset_sync, bit_sync
      - the only places where kit cells and macros are instantiated
      - 300
+   * - scan_position
+     - one copy of a one-hot scan position, used three times in the
+       switch and three times in the loader
+     - in the switch and loader figures
 
 The estimates add up to about 30,000 cells before scan and the clock tree.
 The first synthesis counts the cells. Where the count is far from 31,000, the
@@ -513,6 +517,25 @@ routed die is 2,007.84 x 1,338.12 um (2,686,731 um2), a rectangle at 1.50:1
 with its long side east-west, and the core is 1,992.48 x 1,323.00 um. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, and is recorded with that reason.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The first bit of each one-hot scan position (the loader's member,
+       upper member and target copies, the switch's shift, delay and record
+       copies) is a single-bit register of its own, in the new unit
+       scan_position; the loader's frame_start_delayed and the switch's
+       drain_start are registers of their own as well. The function is
+       unchanged; the bench passes as before.
+     - The project's fanout check on the first routed database: synthesis
+       had merged the registers whose input is frame_start delayed by one
+       cycle, so u_remap_loader.bin_index_scan_member[0] drove 24 loads
+       against the limit of 16 (review finding 9). A keep on a multi-bit
+       register does not stop the merge once synthesis splits it into bits.
 
 Floorplan
 ---------

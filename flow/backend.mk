@@ -12,11 +12,20 @@ BACKEND_CORES := 8
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
+# Tree repairs after the builder: the buffer that they insert, and the
+# distance from its driver beyond which a register or macro clock pin gets a
+# buffer of its own (see flow/clock_tree.tcl)
+export CTS_BUF_CELL = sg13g2_buf_16
+export CLOCK_SINK_REACH = 150
 
 # Repair margins over the SDC's uncertainties. Setup gets one after the
 # tree only, ahead of the global-route estimates.
 export SETUP_MARGIN = 0.2
 export HOLD_MARGIN = 0.05
+# The ECO stage repairs on extracted parasitics, after which the whole block
+# is routed again; these margins cover the change of the routes.
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.05
 
 # Global route (09_global_route)
 # Share of each layer's tracks withheld from the global router
@@ -28,9 +37,9 @@ export DETAILED_ROUTE_END_ITERATION = 64
 export ROUTED_STAGE = 10_detail_route
 
 # Our stages read these settings too
-STAGE_SETTINGS += BACKEND_CORES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
-    SETUP_MARGIN HOLD_MARGIN ROUTING_LAYER_ADJUSTMENTS FILL_CELLS DETAILED_ROUTE_END_ITERATION
-FLOW_SCRIPTS += flow/parasitics.tcl
+STAGE_SETTINGS += BACKEND_CORES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_CELL CLOCK_SINK_REACH \
+    SETUP_MARGIN HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTING_LAYER_ADJUSTMENTS FILL_CELLS DETAILED_ROUTE_END_ITERATION
+FLOW_SCRIPTS += flow/parasitics.tcl flow/routing.tcl
 
 $(eval $(call stage,07_scan_chains,06_detail_place.odb,scan_chains))
 $(eval $(call stage,08_clock_tree,07_scan_chains.odb,clock_tree))
@@ -101,11 +110,13 @@ handoff: $(HANDOFF_VIEWS)
 # The whole flow to GDS, the sign-off command and the project's own
 # checks. SIGNOFF_CHECKS lists the make targets of those checks. Both
 # parts run even if the first fails, and the target fails if either does.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_OUT := $(BUILD)/signoff/channelizer
 SIGNOFF_CHECKS ?= checks
+SIGNOFF_ARGS ?=
 
 signoff: handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status

@@ -1,6 +1,43 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage
 
+# SRAM read capture
+# Read data leaves a macro 5.3 ns after its clock at the slow corner, and
+# each B_DOUT pin drives one capture register. The global placer put some of
+# these registers up to 700 um from their pins, where the wire alone broke
+# the pin's 64 fF limit. Each such register is moved to just outside the
+# macro's halo, beside its pin, before legalizing.
+set moved 0
+set clearance [dbu [expr {$::env(MACRO_HALO) + 1.0}]]
+set core [[ord::get_db_block] getCoreArea]
+foreach {role macro} [find_macros] {
+    set outline [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend loads $load }
+        }
+        if {[llength $loads] != 1} continue
+        set register [[lindex $loads 0] getInst]
+        if {![[$register getMaster] isSequential]} continue
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$register getMaster] getWidth] / 2}]
+        if {[$pin yMin] - [$outline yMin] < [$outline yMax] - [$pin yMax]} {
+            set y [expr {[$outline yMin] - $clearance - [[$register getMaster] getHeight]}]
+        } else {
+            set y [expr {[$outline yMax] + $clearance}]
+        }
+        if {$y < [$core yMin] || $y > [$core yMax]} {
+            error "[$macro getName]: its read data pins face the core's edge"
+        }
+        $register setLocation $x $y
+        $register setPlacementStatus PLACED
+        incr moved
+    }
+}
+puts "SRAM read capture: $moved registers moved beside their pins"
+
 # Legal placement
 detailed_placement
 optimize_mirroring

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 set ::clock_tree_built 1
 load_stage
 
@@ -29,74 +30,68 @@ if {[file exists $drc_report]} {
 puts [format "ECO: setup %.3f ns (slow), hold %.3f ns (fast), %d routing violations" $setup $hold $violations]
 
 # Timing fixes
-# Changed cells are legalized with the rest held in place, and only the
-# nets whose pins were added, moved or resized are routed again. This is
-# switched off, because the router, given the routed database with 2,727
-# nets to route again, started from 338,823 violations.
-set timing_repair 0
-if {$timing_repair && ($setup < 0 || $hold < 0)} {
+# Repair works on the extracted parasitics. Changed cells are legalized with
+# the rest held in place. Rerouting only the changed nets failed on this
+# block: wires that the router had left at off-grid macro and port pins
+# stopped it (DRT-1010), and with those nets' wires destroyed too it started
+# from 338,823 violations. So every signal wire is destroyed and the whole
+# block is routed again from the global routes, which the incremental global
+# route has brought up to date for the changed nets.
+if {$setup < 0 || $hold < 0} {
     set before {}
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+        dict set before [$inst getName] [$inst getPlacementStatus]
     }
 
     remove_fillers
     global_route -start_incremental
-    if {$setup < 0} { repair_timing -setup -repair_tns 100 -verbose }
-    if {$hold < 0} { repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose }
-    detailed_placement
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+    }
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-    set touched {}
+    # Only new and resized cells move while legalizing
+    set locked {}
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [$inst getLocation] [[$inst getMaster] getName]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    # Wires read back at macro and port pins hold off-grid jogs that the
-    # router stops on (DRT-1010), so those nets are routed again as well.
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-        set edge [llength [$net getBTerms]]
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} { set edge 1 }
-        }
-        if {$edge} { dict set touched [$net getName] $net }
-    }
-    foreach net [dict values $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "ECO: [dict size $touched] nets routed again"
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
     global_route -end_incremental
+
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "ECO: wires of $destroyed nets destroyed, routing again from the global routes"
+    filler_placement $::env(FILL_CELLS)
+    connect_supplies
     set violations 1
 }
 
 # Routing repair
+# The database is saved before extraction, which drops the router's patches
+# (min-area fills). A database that this stage did not route again is passed
+# on as it was read.
 if {$violations > 0} {
-    set drc_report [report_file drc]
-    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-    set channel [open $drc_report]
-    puts "ECO: [llength [regexp -all -inline -line {^violation type} [read $channel]]] routing violations left"
-    close $channel
-    filler_placement $::env(FILL_CELLS)
-    connect_supplies
+    set violations [route_with_antenna_rounds [report_file drc]]
+    puts "ECO: $violations routing violations left"
+    save_stage
     extract_corners $spef_stem
+} else {
+    file copy -force $::env(INPUT) $::env(FLOW_DIR)/$::env(STAGE).odb
 }
 
 report_setup
 report_worst_slack -min
 report_tns -min
-check_antennas -report_file [report_file antennas]
 report_design_area
-
-# Extraction drops the router's patches (min-area fills), so a database
-# that this stage did not route again is passed on as it was read.
-if {$violations > 0} {
-    save_stage
-} else {
-    file copy -force $::env(INPUT) $::env(FLOW_DIR)/$::env(STAGE).odb
-}

@@ -283,58 +283,60 @@ module remap_loader (
   // The switch's scan data arrives two cycles after frame_start. The position
   // runs one cycle ahead of it, because the batch masks of the position are
   // registered before they meet the data.
-  logic       frame_start_delayed;
+  (* keep *) logic frame_start_delayed;
   logic       scanning;
   logic [2:0] scan_tail;
   logic       scan_done;
-  (* keep *) logic [HALF-1:0] bin_index_scan_member;
-  (* keep *) logic [HALF-1:0] bin_index_scan_member_upper;
-  (* keep *) logic [HALF-1:0] bin_index_scan_target;
+  logic [HALF-1:0] bin_index_scan_member;
+  logic [HALF-1:0] bin_index_scan_member_upper;
+  logic [HALF-1:0] bin_index_scan_target;
 
   assign scan_done = scan_tail[2];
 
+  // Equal to the first bit of each scan position, so kept apart from them
+  (* keep *)
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       frame_start_delayed <= 1'b0;
+    end else begin
+      frame_start_delayed <= frame_start;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       scanning <= 1'b0;
       scan_tail <= 3'd0;
     end else begin
-      frame_start_delayed <= frame_start;
       scanning <= ~frame_start & (frame_start_delayed | (scanning & ~scan_tail[0]));
       scan_tail <= {scan_tail[1:0], bin_index_scan_member[HALF-1]} & {3{~frame_start}};
     end
   end
 
-  // Synthesis takes the keep from the block, not from the declaration, when
-  // it decides whether the two copies may be merged.
-  (* keep *)
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      bin_index_scan_member <= '0;
-    end else begin
-      bin_index_scan_member <= {bin_index_scan_member[HALF-2:0] & {(HALF-1){~frame_start}}, frame_start};
-    end
-  end
+  // Three copies of the position, each with its own share of the selects.
+  // Synthesis spreads each position bit over about three times the gates
+  // that the selects below suggest, so the upper half of the bins gets a
+  // member copy of its own.
+  scan_position #(.STEPS(HALF)) u_member_position (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .frame_start (frame_start),
+    .position    (bin_index_scan_member)
+  );
 
-  // Synthesis spreads each position bit over about three times the gates that
-  // the selects below suggest, so the upper half of the bins gets its own copy.
-  (* keep *)
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      bin_index_scan_member_upper <= '0;
-    end else begin
-      bin_index_scan_member_upper <= {bin_index_scan_member_upper[HALF-2:0] & {(HALF-1){~frame_start}}, frame_start};
-    end
-  end
+  scan_position #(.STEPS(HALF)) u_member_upper_position (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .frame_start (frame_start),
+    .position    (bin_index_scan_member_upper)
+  );
 
-  (* keep *)
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      bin_index_scan_target <= '0;
-    end else begin
-      bin_index_scan_target <= {bin_index_scan_target[HALF-2:0] & {(HALF-1){~frame_start}}, frame_start};
-    end
-  end
+  scan_position #(.STEPS(HALF)) u_target_position (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .frame_start (frame_start),
+    .position    (bin_index_scan_target)
+  );
 
   // Common start
   //

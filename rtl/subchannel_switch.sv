@@ -182,6 +182,17 @@ module subchannel_switch (
   assign lookup_slot = lookup_bin + lookup_shift;
   assign lookup_write = lookup_valid & frame_writing & lookup_ready;
 
+  // The reader's start has the same input as the first bit of every scan
+  // position, so it is a register of its own that synthesis keeps apart.
+  (* keep *)
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      drain_start <= 1'b0;
+    end else begin
+      drain_start <= frame_start;
+    end
+  end
+
   // Queue write and reader timing
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -189,7 +200,6 @@ module subchannel_switch (
       queue_slot <= 5'd0;
       queue_frame <= 4'd0;
       queue_tag <= 1'b0;
-      drain_start <= 1'b0;
       drain_frame <= 4'd0;
       drain_valid <= 1'b0;
     end else begin
@@ -197,7 +207,6 @@ module subchannel_switch (
       queue_slot <= lookup_slot;
       queue_frame <= frame_number + lookup_delay;
       queue_tag <= lookup_shift[0] & frame_number[0];
-      drain_start <= frame_start;
       if (frame_start) begin
         drain_frame <= frame_number - 4'd1;
         drain_valid <= lookup_valid & (frame_count == RIPE_FRAMES);
@@ -337,9 +346,9 @@ module subchannel_switch (
 
   // Map scan, bins j and j + 16 in step j
   (* keep *) logic [4:0]      bin_index_scan;
-  (* keep *) logic [HALF-1:0] bin_index_scan_shift;
-  (* keep *) logic [HALF-1:0] bin_index_scan_delay;
-  (* keep *) logic [HALF-1:0] bin_index_scan_record;
+  logic [HALF-1:0] bin_index_scan_shift;
+  logic [HALF-1:0] bin_index_scan_delay;
+  logic [HALF-1:0] bin_index_scan_record;
   logic       scan_active;
   logic [4:0] scan_step;
 
@@ -357,34 +366,27 @@ module subchannel_switch (
     end
   end
 
-  // Synthesis takes the keep from the block, not from the declaration, when
-  // it decides whether the three copies may be merged.
-  (* keep *)
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      bin_index_scan_shift <= '0;
-    end else begin
-      bin_index_scan_shift <= {bin_index_scan_shift[HALF-2:0] & {(HALF-1){~frame_start}}, frame_start};
-    end
-  end
+  // Three copies of the one-hot position, one for each kind of select
+  scan_position #(.STEPS(HALF)) u_shift_position (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .frame_start (frame_start),
+    .position    (bin_index_scan_shift)
+  );
 
-  (* keep *)
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      bin_index_scan_delay <= '0;
-    end else begin
-      bin_index_scan_delay <= {bin_index_scan_delay[HALF-2:0] & {(HALF-1){~frame_start}}, frame_start};
-    end
-  end
+  scan_position #(.STEPS(HALF)) u_delay_position (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .frame_start (frame_start),
+    .position    (bin_index_scan_delay)
+  );
 
-  (* keep *)
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      bin_index_scan_record <= '0;
-    end else begin
-      bin_index_scan_record <= {bin_index_scan_record[HALF-2:0] & {(HALF-1){~frame_start}}, frame_start};
-    end
-  end
+  scan_position #(.STEPS(HALF)) u_record_position (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .frame_start (frame_start),
+    .position    (bin_index_scan_record)
+  );
 
   logic [1:0][4:0] scanned_shift;
   logic [1:0][3:0] scanned_delay;

@@ -42,3 +42,9 @@ reason = "Gray pointers and the flush handshake's levels, each bit through a two
 scheme = "qualified"
 from = ["u_remap_crossing.g_entry*"]
 reason = "FIFO words, loaded into the read side's output register only after the synchronized write pointer shows them"
+
+# DRC runs the kit's main rules. Its extra rules are left out, as at a
+# release of a block over 10,000 cells: on this die each of their six decks
+# took over 20 minutes, and a whole run did not complete them.
+[decks]
+extra_rules = false
