@@ -23,9 +23,12 @@ export CLOCK_SINK_REACH = 150
 export SETUP_MARGIN = 0.2
 export HOLD_MARGIN = 0.05
 # The ECO stage repairs on extracted parasitics, after which the whole block
-# is routed again; these margins cover the change of the routes.
-export ECO_SETUP_MARGIN = 0.05
+# is routed again. The margins cover the change of the routes; setup's also
+# the flow's port budgets, which start about 0.1 ns early at the slow corner
+# (see flow/eco.tcl), and capacitance's (in percent) sign-off's extraction.
+export ECO_SETUP_MARGIN = 0.15
 export ECO_HOLD_MARGIN = 0.05
+export ECO_CAP_MARGIN = 15
 
 # Global route (09_global_route)
 # Share of each layer's tracks withheld from the global router
@@ -38,7 +41,7 @@ export ROUTED_STAGE = 10_detail_route
 
 # Our stages read these settings too
 STAGE_SETTINGS += BACKEND_CORES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_CELL CLOCK_SINK_REACH \
-    SETUP_MARGIN HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTING_LAYER_ADJUSTMENTS FILL_CELLS DETAILED_ROUTE_END_ITERATION
+    SETUP_MARGIN HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CAP_MARGIN ROUTING_LAYER_ADJUSTMENTS FILL_CELLS DETAILED_ROUTE_END_ITERATION
 FLOW_SCRIPTS += flow/parasitics.tcl flow/routing.tcl
 
 $(eval $(call stage,07_scan_chains,06_detail_place.odb,scan_chains))
@@ -120,3 +123,11 @@ signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
+
+# Pictures of the final database, into $(FLOW)/reports: final_routing.png
+# (signal routing, committed as doc/images/routed.png) and final_layout.png
+# (with the supply grid, committed as doc/images/layout.png)
+.PHONY: route-images
+route-images: $(FLOW)/final.odb
+	DATABASE=$< QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/route_images.tcl 2>&1 \
+	    | tee $(FLOW)/logs/route_images.log > /dev/null

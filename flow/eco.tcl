@@ -10,7 +10,7 @@ set spef_stem $::env(FLOW_DIR)/$::env(STAGE)
 
 # Worst slack over every path group at one corner
 proc worst {delay corner} {
-    set slack 0.0
+    set slack 1e3
     foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1] {
         set slack [expr {min($slack, [get_property $path slack])}]
     }
@@ -29,40 +29,59 @@ if {[file exists $drc_report]} {
 }
 puts [format "ECO: setup %.3f ns (slow), hold %.3f ns (fast), %d routing violations" $setup $hold $violations]
 
-# Timing fixes
-# Repair works on the extracted parasitics. Changed cells are legalized with
-# the rest held in place. Rerouting only the changed nets failed on this
-# block: wires that the router had left at off-grid macro and port pins
-# stopped it (DRT-1010), and with those nets' wires destroyed too it started
-# from 338,823 violations. So every signal wire is destroyed and the whole
-# block is routed again from the global routes, which the incremental global
-# route has brought up to date for the changed nets.
-if {$setup < 0 || $hold < 0} {
-    set before {}
+# Timing and electrical fixes
+# Repair works on the extracted parasitics, with margins: setup and hold for
+# the change of the routes, setup also because the flow, with both corners
+# loaded, takes its port budgets from a register about 0.1 ns earlier than
+# sign-off does at the slow corner; capacitance because sign-off's own
+# extraction read up to 8% more on SRAM read pins. Changed cells are
+# legalized with the rest held in place.
+#
+# Rerouting only the changed nets failed on this block: wires that the
+# router had left at off-grid macro and port pins stopped it (DRT-1010), and
+# with those nets' wires destroyed too it started from 338,823 violations.
+# So every signal wire is destroyed and the whole block is routed again from
+# the global routes, which the incremental global route has brought up to
+# date for the changed nets. Nothing is routed again if repair changed no
+# cell.
+proc cell_states {block} {
+    set states {}
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [$inst getPlacementStatus]
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
+    return $states
+}
 
-    remove_fillers
-    global_route -start_incremental
-    if {$setup < 0} {
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+remove_fillers
+set before [cell_states $block]
+global_route -start_incremental
+repair_design -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Only new and resized cells move while legalizing
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_route -end_incremental
 
-    # Only new and resized cells move while legalizing
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_placement -verbose
-    global_route -end_incremental
+set changed 0
+dict for {name state} [cell_states $block] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} { incr changed }
+}
+foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} { incr changed }
+}
+puts "ECO: $changed cells added, removed, resized or moved"
 
+if {$changed > 0} {
     set destroyed 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
@@ -73,10 +92,10 @@ if {$setup < 0 || $hold < 0} {
         }
     }
     puts "ECO: wires of $destroyed nets destroyed, routing again from the global routes"
-    filler_placement $::env(FILL_CELLS)
-    connect_supplies
     set violations 1
 }
+filler_placement $::env(FILL_CELLS)
+connect_supplies
 
 # Routing repair
 # The database is saved before extraction, which drops the router's patches

@@ -42,3 +42,24 @@ output in any cycle; none was proved by a tool, and they stand as survivors:
 
 Not covered by these runs: gate-level simulation (no final netlist yet) and
 scan mode.
+
+Run again at commit ecc8548
+---------------------------
+
+After the change of the scan positions (a unit of their own, see "RTL
+freeze" in the specification), the same group was run as ``signoff run
+signoff/channelizer.toml --only lock,design,bench,coverage,mutants``:
+
+::
+
+    PASS  bench        15 of 15 items passed, 21 s
+    PASS  coverage     3 of 3 items passed, 28 s
+    PASS  mutants      2 of 2 items passed, 142 s
+    lines 99.41 % (at least 90), 842 of 847 covered
+    branches 97.924 % (at least 90), 283 of 289 covered
+    all 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)
+    control 95 % (at least 70), 19 of 20 caught
+    figures: bench_bus_cycles=2 bench_cycles_per_frame=32 bench_latency_cycles=50
+
+The lines and branches not reached are the same remap-crossing flush
+corners, and the three survivors are the same three mutants as above.

@@ -72,3 +72,12 @@ The record of each run is the file named in the first column.
      - n/a
      - n/a
      - n/a
+   * - eco_trial
+     - ecc8548 (stage), on the database of 06d6e31
+     - ECO with the whole block routed again, flow's extraction
+     - +0.082
+     - 0
+     - -0.00 (flow constraints)
+     - n/a
+     - 0
+     - 957,368

@@ -21,14 +21,15 @@ OPENROAD_QUIET := grep -vE '^(OpenROAD [0-9]|Features included|This program is l
 
 # The checks take their inputs as they are and never start the flow, so no
 # target depends on a database. The final netlist is written again whenever
-# the routed database is newer.
+# the routed database's content differs from the one it was written from.
 $(FINAL_NETLIST):
 	@test -f $(FINAL_DATABASE) || { echo "no database $(FINAL_DATABASE)"; exit 1; }
 	@mkdir -p $(CHECKS)
-	@if [ ! -f $@ ] || [ $(FINAL_DATABASE) -nt $@ ]; then \
+	@source=$$(sha256sum < $(FINAL_DATABASE)); \
+	if [ ! -f $@ ] || [ "$$(cat $@.source 2>/dev/null)" != "$$source" ]; then \
 	  echo "writing $@ from $(FINAL_DATABASE)"; \
-	  DATABASE=$(FINAL_DATABASE) NETLIST=$@.tmp $(OPENROAD) scripts/write_netlist.tcl > $(CHECKS)/final_netlist.log 2>&1; \
-	  mv $@.tmp $@; \
+	  DATABASE=$(FINAL_DATABASE) NETLIST=$@.tmp $(OPENROAD) scripts/write_netlist.tcl > $(CHECKS)/final_netlist.log 2>&1 && \
+	  mv $@.tmp $@ && echo "$$source" > $@.source; \
 	fi
 
 # Shift through every chain
