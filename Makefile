@@ -84,9 +84,11 @@ synth: $(FLOW)/1_synth.v
 
 # Our stages
 # $(call stage,NN_NAME,PREVIOUS,SCRIPT)
+# A stage: its database, its input database, its script and, optionally,
+# settings that only this stage reads
 define stage
 $(FLOW)/$(1).inputs: $(FLOW)/$(2) FORCE
-	$$(call stamp,$$@,$(FLOW)/$(2) flow/$(3).tcl $(FLOW_SCRIPTS) $(KIT_VIEWS),$(foreach v,$(STAGE_SETTINGS),'$(v)=$($(v))'))
+	$$(call stamp,$$@,$(FLOW)/$(2) flow/$(3).tcl $(FLOW_SCRIPTS) $(KIT_VIEWS),$(foreach v,$(STAGE_SETTINGS) $(4),'$(v)=$($(v))'))
 
 $(FLOW)/$(1).odb: $(FLOW)/$(1).inputs | $(FLOW)/logs $(FLOW)/reports
 	@echo "stage $(1)"

@@ -23,12 +23,16 @@ export CLOCK_SINK_REACH = 150
 export SETUP_MARGIN = 0.2
 export HOLD_MARGIN = 0.05
 # The ECO stage repairs on extracted parasitics, after which the whole block
-# is routed again. The margins cover the change of the routes; setup's also
-# the flow's port budgets, which start about 0.1 ns early at the slow corner
-# (see flow/eco.tcl), and capacitance's (in percent) sign-off's extraction.
-export ECO_SETUP_MARGIN = 0.15
+# is routed again; these margins cover the change of the routes.
+export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
+# Read by the ECO stage alone: more setup margin for the flow's port
+# budgets, which start about 0.1 ns early at the slow corner (see
+# flow/eco.tcl), and a capacitance margin in percent for sign-off's own
+# extraction
+export ECO_PORT_MARGIN = 0.10
 export ECO_CAP_MARGIN = 15
+ECO_SETTINGS := ECO_PORT_MARGIN ECO_CAP_MARGIN
 
 # Global route (09_global_route)
 # Share of each layer's tracks withheld from the global router
@@ -41,14 +45,14 @@ export ROUTED_STAGE = 10_detail_route
 
 # Our stages read these settings too
 STAGE_SETTINGS += BACKEND_CORES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_CELL CLOCK_SINK_REACH \
-    SETUP_MARGIN HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CAP_MARGIN ROUTING_LAYER_ADJUSTMENTS FILL_CELLS DETAILED_ROUTE_END_ITERATION
+    SETUP_MARGIN HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTING_LAYER_ADJUSTMENTS FILL_CELLS DETAILED_ROUTE_END_ITERATION
 FLOW_SCRIPTS += flow/parasitics.tcl flow/routing.tcl
 
 $(eval $(call stage,07_scan_chains,06_detail_place.odb,scan_chains))
 $(eval $(call stage,08_clock_tree,07_scan_chains.odb,clock_tree))
 $(eval $(call stage,09_global_route,08_clock_tree.odb,global_route))
 $(eval $(call stage,10_detail_route,09_global_route.odb,detail_route))
-$(eval $(call stage,11_eco,10_detail_route.odb,eco))
+$(eval $(call stage,11_eco,10_detail_route.odb,eco,$(ECO_SETTINGS)))
 $(eval $(call stage,final,11_eco.odb,final))
 
 BACKEND_DATABASES := $(addprefix $(FLOW)/,07_scan_chains.odb 08_clock_tree.odb 09_global_route.odb \

@@ -56,7 +56,8 @@ remove_fillers
 set before [cell_states $block]
 global_route -start_incremental
 repair_design -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_PORT_MARGIN)}] \
+    -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Only new and resized cells move while legalizing
