@@ -62,8 +62,11 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Only new and resized cells move while legalizing
 set locked {}
+set now [cell_states $block]
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $now $name]
+            && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
