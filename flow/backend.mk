@@ -32,7 +32,9 @@ export ECO_HOLD_MARGIN = 0.05
 # extraction
 export ECO_PORT_MARGIN = 0.10
 export ECO_CAP_MARGIN = 15
-ECO_SETTINGS := ECO_PORT_MARGIN ECO_CAP_MARGIN
+# and how far from a macro pin's loads a buffer on its net may stay (um)
+export ECO_PIN_REACH = 60
+ECO_SETTINGS := ECO_PORT_MARGIN ECO_CAP_MARGIN ECO_PIN_REACH
 
 # Global route (09_global_route)
 # Share of each layer's tracks withheld from the global router

@@ -60,6 +60,65 @@ repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_
     -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# SRAM pins
+# Sign-off found the last electrical misses at macro pins: a read pin whose
+# only load, a wire buffer, sat 260 um away (72 fF against 64), and a write
+# pin driven by a hold delay cell 340 um away (0.61 ns slew against 0.595).
+# Repair cannot size a macro, and the hold repair places its cells on the
+# path, not at the pin. So a buffer that is the only load of a macro output,
+# and a hold delay cell that drives a macro input, are moved beside the pin
+# (the delay cell to the middle of its loads) when they lie farther than
+# ECO_PIN_REACH from it. The wire moves to the other side of the cell, where
+# a buffer, or the cell that drove the delay cell, drives it.
+proc centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set reach [dbu $::env(ECO_PIN_REACH)]
+set moved_to_pins 0
+foreach {role macro} [find_macros] {
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        set others {}
+        foreach other [$net getITerms] {
+            if {$other ne $iterm} { lappend others $other }
+        }
+        if {[$iterm isOutputSignal]} {
+            if {[llength $others] != 1} continue
+            set cell [[lindex $others 0] getInst]
+            set kind {^sg13g2_buf}
+            set target [centre [list $iterm]]
+        } else {
+            set driver ""
+            set loads {}
+            foreach other $others {
+                if {[$other isOutputSignal]} { set driver $other } else { lappend loads $other }
+            }
+            if {$driver eq ""} continue
+            set cell [$driver getInst]
+            set kind {^sg13g2_dlygate}
+            set target [centre [concat [list $iterm] $loads]]
+        }
+        if {![regexp $kind [[$cell getMaster] getName]]} continue
+        set box [$cell getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $target 0]) +
+                            abs(([$box yMin] + [$box yMax]) / 2 - [lindex $target 1])}]
+        if {$distance <= $reach} continue
+        $cell setLocation [expr {[lindex $target 0] - [[$cell getMaster] getWidth] / 2}] \
+            [expr {[lindex $target 1] - [[$cell getMaster] getHeight] / 2}]
+        incr moved_to_pins
+    }
+}
+puts "ECO: $moved_to_pins cells moved beside macro pins"
+
 # Only new and resized cells move while legalizing
 set locked {}
 set now [cell_states $block]
