@@ -512,11 +512,15 @@ A shift through the longest chain takes 907 cycles, or 36.3 us at 25 MHz.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 42773c1, the source of the routed layout. The
-routed die is 2,007.84 x 1,338.12 um (2,686,731 um2), a rectangle at 1.50:1
-with its long side east-west, and the core is 1,992.48 x 1,323.00 um. From
-here on an RTL change needs a reason from a report, a review or a failing
-test, and is recorded with that reason.
+The RTL was frozen at commit 42773c1, the source of the first routed
+layout, whose die was 2,007.84 x 1,338.12 um (2,686,731 um2). From there on
+an RTL change needs a reason from a report, a review or a failing test, and
+is recorded with that reason below. With the one change below (commit
+ecc8548), synthesis gives 18 more registers and fewer cells, and the die,
+sized from them at the same utilization, is 2,004.00 x 1,334.34 um
+(2,674,017 um2, the figure die_area_um2 of the whole sign-off run of that
+commit), a rectangle at 1.50:1 with its long side east-west; the core is
+1,988.64 x 1,319.22 um.
 
 Changes after the freeze:
 

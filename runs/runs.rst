@@ -6,6 +6,10 @@ slow corner for setup and at the fast corner for hold, in ns; TNS in ns;
 overflow is the global router's; DRC counts the detailed router's markers.
 The record of each run is the file named in the first column.
 
+signoff.csv is generated: sign-off writes it on a run with ``--record``
+(``make signoff SIGNOFF_ARGS=--record``); the committed one comes from the run
+signoff_b598959.
+
 .. list-table::
    :header-rows: 1
 
@@ -81,3 +85,21 @@ The record of each run is the file named in the first column.
      - n/a
      - 0
      - 957,368
+   * - signoff_ecc8548
+     - ecc8548
+     - make signoff from a clean checkout: GDS, whole sign-off, own checks
+     - -0.067 (port path)
+     - -0.07
+     - +0.048
+     - 0
+     - 0
+     - 959,284
+   * - signoff_b598959
+     - b598959
+     - make signoff, rerun from the ECO stage: GDS, whole sign-off, own checks
+     - +0.228
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 959,328
