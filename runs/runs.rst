@@ -8,7 +8,7 @@ The record of each run is the file named in the first column.
 
 signoff.csv is generated: sign-off writes it on a run with ``--record``
 (``make signoff SIGNOFF_ARGS=--record``); the committed one comes from the run
-signoff_b598959.
+signoff_3b8f141.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +100,15 @@ signoff_b598959.
      - +0.228
      - 0
      - +0.048
+     - 0
+     - 0
+     - 959,328
+   * - signoff_3b8f141
+     - 3b8f141
+     - make signoff, rerun from the ECO stage: SIGNOFF PASS; own checks cut off by a machine stop
+     - +0.094
+     - 0
+     - +0.043
      - 0
      - 0
      - 959,328

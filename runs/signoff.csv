@@ -7,12 +7,12 @@ channelizer,core_area_um2,2.62345e+06
 channelizer,die_area_um2,2.67402e+06
 channelizer,excepted_endpoints,6408
 channelizer,exceptions,8
-channelizer,hold_slack_ns,0.047937
+channelizer,hold_slack_ns,0.04347
 channelizer,latency_spread_cycles,0
 channelizer,max_delays_ns,7.35
 channelizer,period_ns,7.35
-channelizer,power_mw,118.68
-channelizer,setup_slack_ns,0.2277
+channelizer,power_mw,118.656
+channelizer,setup_slack_ns,0.093583
 channelizer,synth_cells,91435
 channelizer,timed_endpoints,32974
-channelizer,wire_length_um,2.53633e+06
+channelizer,wire_length_um,2.53601e+06
