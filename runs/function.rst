@@ -63,3 +63,29 @@ signoff/channelizer.toml --only lock,design,bench,coverage,mutants``:
 
 The lines and branches not reached are the same remap-crossing flush
 corners, and the three survivors are the same three mutants as above.
+
+Survivors proved equivalent
+---------------------------
+
+The three survivors were then checked with a formal tool
+(``tests/mutant_proofs/run_proofs.sh``, SBY with Yices, k-induction on a
+miter of the original and the mutated RTL). All three proved in 48 s on
+three cores:
+
+::
+
+    PROVED fft_sum_overflow
+    PROVED tag_row_clock
+    PROVED history_write
+
+The first is proved for the mutated instance (stage 3) alone. The second
+needs three proofs joined by an argument written out in the proofs' README,
+with scan off, both resets applied and ideal synchronizers, and it does not
+cover the timing of the mutant's falling-edge capture. The third holds under
+the kit's behavioral SRAM model, in which a read of the address that the other
+port writes returns the old word. The macro's datasheet gives no such
+guarantee, and the mutant makes exactly that collision about 35 cycles after
+reset, so in silicon it could differ. The same driver, given two mutants that
+do change the outputs (history_write stuck at 0, bit 17 of the sum stuck at
+0), printed DISTINGUISHED for both and exited 1. No test can catch these
+three survivors in RTL simulation, so the testbench is unchanged.
