@@ -436,7 +436,7 @@ arrival at those registers.
 The trees are built with leaf clusters of at most eight sinks and a buffer
 every 100 um along the trunk. In the routed block, with extracted
 parasitics, the clock arrives at the registers as follows (ns, midpoint of
-early and late):
+early and late, from the project's clocks check in the run signoff_127dc32):
 
 .. list-table::
    :header-rows: 1
@@ -448,27 +448,29 @@ early and late):
      - Skew, port registers
    * - clk_sample
      - slow
-     - 1.72 to 2.35
-     - 0.62
-     - 0.42
+     - 1.84 to 2.40
+     - 0.56
+     - 0.33
    * - clk_sample
      - fast
-     - 0.76 to 1.06
-     - 0.30
-     - 0.22
+     - 0.83 to 1.07
+     - 0.24
+     - 0.18
    * - clk_fabric
      - slow
-     - 0.95 to 1.14
-     - 0.20
+     - 1.02 to 1.18
      - 0.15
+     - 0.14
    * - clk_fabric
      - fast
-     - 0.41 to 0.49
-     - 0.08
+     - 0.45 to 0.51
+     - 0.07
      - 0.07
 
-Every port register is within 0.22 ns of the mean arrival at the port
-registers of its clock, against the 300 ps that sign-off allows.
+Every port register is within 0.23 ns of the mean arrival at the port
+registers of its clock (sign-off's figure, 0.222 ns for clk_sample at the
+slow corner), against the 500 ps that sign-off allows in a block with
+macros.
 
 Scan
 ----

@@ -131,8 +131,8 @@ signoff: handoff
 	exit $$status
 
 # Pictures of the final database, into $(FLOW)/reports: final_routing.png
-# (signal routing, committed as doc/images/routed.png) and final_layout.png
-# (with the supply grid, committed as doc/images/layout.png)
+# (signal routing, committed as doc/images/signoff_routed.png with each
+# signed-off result) and final_layout.png (with the supply grid)
 .PHONY: route-images
 route-images: $(FLOW)/final.odb
 	DATABASE=$< QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/route_images.tcl 2>&1 \

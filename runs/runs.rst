@@ -8,7 +8,7 @@ The record of each run is the file named in the first column.
 
 signoff.csv is generated: sign-off writes it on a run with ``--record``
 (``make signoff SIGNOFF_ARGS=--record``); the committed one comes from the run
-signoff_3b8f141.
+signoff_127dc32.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,12 @@ signoff_3b8f141.
      - 0
      - 0
      - 959,328
+   * - signoff_127dc32
+     - 127dc32
+     - make signoff from a clean checkout: SIGNOFF PASS, own checks pass
+     - +0.189
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 959,741

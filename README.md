@@ -13,69 +13,79 @@ six two-port 256x32 SRAM macros.
 
 ![layout](doc/images/signoff_routed.png)
 
-Signal routing of the final database of commit b598959 (supply grid hidden;
+Signal routing of the final database of commit 127dc32 (supply grid hidden;
 the six SRAM macros are the dark blocks), drawn by `make route-images`.
 
 ## Status
 
-The design is **not signed off**. The latest whole sign-off run, of commit
-b598959 (`runs/signoff_b598959.rst`), passed 27 checks, timing included,
-and failed one: electrical, on two SRAM pins. The first whole run of
-`make signoff` from a clean checkout, of commit ecc8548, took 2 h 1 min
-(`runs/signoff_ecc8548.rst`); b598959 reran from the ECO stage in that
-checkout. RTL changes after the freeze are listed in the specification
-(RTL freeze). The table gives the specification's targets against the
-measured results, with the run that gave each figure.
+**SIGNOFF PASS** at commit 127dc32. `make signoff` in a clean checkout, with
+an empty build folder, rebuilt every result from the committed files in
+2 h 21 min, and the whole `signoff run signoff/channelizer.toml`, in modes
+func and shift at the slow, typical and fast corners, passed 28 checks with
+nothing pending. The project's own checks passed on the same database
+(`runs/signoff_127dc32.rst`). In that clone the lock, frozen, rebuilt,
+levels, faults and record checks were not applicable (see below). The design
+and flow of 127dc32 are those of 3b8f141. RTL changes after the freeze are
+listed in the specification (RTL freeze). The table gives the
+specification's targets against the measured results, with the run that gave
+each figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| clk_sample setup, slow corner, extracted | 7.35 ns, 5% OCV | +0.228 ns (worst of func and shift, every corner) | signoff_b598959 | met |
-| Hold, every corner, both modes | 0 ns | +0.048 ns | signoff_b598959 | met |
-| clk_fabric setup, slow corner | 10.0 ns | +2.046 ns | signoff_b598959 | met |
-| Latency, last sample to first slot | at most 88 cycles, same every frame | 50 cycles in every bench run; 50 on the final netlist in the fullscale and slip runs (own check) | signoff_b598959 | met |
-| Throughput | one frame per 32 cycles | 32.0 cycles per frame | signoff_b598959 | met |
-| Pass-through bus | exactly 2 fabric cycles | 2 in every run | signoff_b598959 | met |
-| Cells | about 31,000 planned, ceiling 62,000 | 44,489 logic cells and 6,580 registers at synthesis; 57,975 placed cells after scan, tree and repair | signoff_b598959 | planned size corrected |
-| Outline | 1.5:1, 53% at the floorplan | 2004.00 x 1334.34 um (2,674,017 um2); 53.1% at the floorplan, 58.6% routed | signoff_b598959 | met |
-| Static IR drop per rail | 3% | 0.10% (1.22 mV), fed from the TopMetal1 pins | signoff_b598959 | met |
-| Power | none | 118.7 mW at typical, workload run | signoff_b598959 | recorded |
-| Routing | no marker, Metal1 to Metal5 | 0 router markers, antennas pass | signoff_b598959 | met |
-| Clock slew at typical | 150 ps | 67.9 ps | signoff_b598959 | met |
-| Port-register skew | 300 ps of the mean | 226 ps | signoff_b598959 | met |
-| Electrical | fanout 8, Liberty slew and capacitance | fanout met; 72.0 fF on one SRAM read pin (limit 64), 0.612 ns slew on one SRAM write pin (limit 0.595) | signoff_b598959 | open |
-| Scan shift (own check) | every chain flushes | 8 chains of 906/907 (clk_sample) and 570 (clk_fabric) flip-flops | signoff_b598959 | met |
-| Four-state reset (own check) | no unknown control output after reset | none in 400 cycles, final netlist | signoff_b598959 | met |
-| frame_phase / bin_index loads (own check) | at most 16 in the routed database | at most 13, 421 copies | signoff_b598959 | met |
-| Clock insertion and skew (own check) | none | insertion at most 2.39 ns, port registers within 0.339 ns | signoff_b598959 | recorded |
-| Gate simulation, equivalence, crossings, LVS | pass | all pass on the final netlist and GDS | signoff_b598959 | met |
-| DRC, the kit's main rules | no marker | 3 of 3 items pass | signoff_b598959 | met |
-| DRC, the kit's extra rules and density | no marker | not run: left out by the configuration, as at a release over 10,000 cells | none | not checked |
-| Line and branch coverage | 90% | 99.41% lines, 97.92% branches | signoff_b598959 | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; three survivors reasoned to be unobservable | signoff_b598959 | met, survivors listed |
+| clk_sample setup, slow corner, extracted | 7.35 ns, 5% OCV | +0.189 ns (worst of func and shift, every corner) | signoff_127dc32 | met |
+| Hold, every corner, both modes | 0 ns | +0.047 ns | signoff_127dc32 | met |
+| clk_fabric setup, slow corner | 10.0 ns | +2.109 ns | signoff_127dc32 | met |
+| Latency, last sample to first slot | at most 88 cycles, same every frame | 50 cycles in every bench run; 50 on the final netlist in the fullscale and slip runs (own check) | signoff_127dc32 | met |
+| Throughput | one frame per 32 cycles | 32.0 cycles per frame | signoff_127dc32 | met |
+| Pass-through bus | exactly 2 fabric cycles | 2 in every run | signoff_127dc32 | met |
+| Cells | about 31,000 planned, ceiling 62,000 | 44,489 logic cells and 6,580 registers at synthesis; 58,003 placed cells after scan, tree and repair | signoff_127dc32 | planned size corrected |
+| Outline | 1.5:1, 53% at the floorplan | 2004.00 x 1334.34 um (2,674,017 um2); 53.1% at the floorplan, 58.6% routed | signoff_127dc32 | met |
+| Static IR drop per rail | 3% | 0.10% (1.18 mV), fed from the TopMetal1 pins | signoff_127dc32 | met |
+| Power | none | 118.6 mW at typical, workload run | signoff_127dc32 | recorded |
+| Routing | no marker, Metal1 to Metal5 | 0 router markers, antennas pass | signoff_127dc32 | met |
+| Clock slew at typical | 150 ps | 74.3 ps | signoff_127dc32 | met |
+| Port-register skew | 500 ps of the mean (block with macros) | 222 ps | signoff_127dc32 | met |
+| Electrical | fanout 8, Liberty slew and capacitance | every pin within its limits | signoff_127dc32 | met |
+| Scan shift (own check) | every chain flushes | 8 chains of 906/907 (clk_sample) and 570 (clk_fabric) flip-flops | signoff_127dc32 | met |
+| Four-state reset (own check) | no unknown control output after reset | none in 400 cycles, final netlist | signoff_127dc32 | met |
+| frame_phase / bin_index loads (own check) | at most 16 in the routed database | at most 13, 421 copies | signoff_127dc32 | met |
+| Clock insertion and skew (own check) | none | insertion at most 2.40 ns, port registers within 0.330 ns | signoff_127dc32 | recorded |
+| Gate simulation, equivalence, crossings, LVS | pass | all pass on the final netlist and GDS | signoff_127dc32 | met |
+| DRC, the kit's main rules | no marker | 3 of 3 items pass | signoff_127dc32 | met |
+| DRC, the kit's extra rules and density | no marker | not run by `make signoff`: left out by the configuration, as at a release over 10,000 cells | none | not checked |
+| Line and branch coverage | 90% | 99.41% lines, 97.92% branches | signoff_127dc32 | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors proved equivalent by k-induction | signoff_127dc32 | met |
 
 ## Open items
 
-Each miss of a sign-off check stands in `signoff/pending` with its figure and
-cause. In short:
+`signoff/pending` is empty. Left open or unchecked:
 
-- Two SRAM pins break electrical limits (`runs/signoff_b598959.rst`): the odd
-  queue macro's B_DOUT[20] drives 72 fF to a wire buffer 260 um away, and a
-  hold delay cell 340 um away drives history macro 0's A_DIN[14] at 0.612 ns.
-  Commit 3b8f141 moves such cells beside the pins in the ECO stage; its run
-  is recorded below if it completed.
-- DRC with the kit's extra rules and the density rules has not been run on
-  this layout; the configuration leaves the extra rules out, as a release of
-  a block over 10,000 cells does, because each of their decks took over 20
-  minutes on this die.
+- DRC with the kit's extra rules and the density rules is not part of
+  `make signoff`. The configuration leaves the extra rules out, as a release
+  of a block over 10,000 cells does, because each of their decks took over
+  20 minutes on this die. Sign-off says so in a note on every run.
+- The lock check is not applicable in a clone outside the working area that
+  holds the locked limits' reference, so the clean-checkout runs did not
+  compare the lock. In the working area it passes. The record check only
+  wrote runs/signoff.csv, since those runs recorded it.
+- The flow is not bit-exact from one empty build to the next. The stages
+  before the ECO had the same inputs in the runs of ecc8548 and 127dc32, yet
+  the database that reached the ECO differed (setup +0.026 against -0.011 ns
+  there). The stage that differs was not found.
+- Hold is the thinnest margin, +0.047 ns after the ECO's reroute, against
+  0.05 ns of repair margin. The flow's own timing read -0.01 ns with its
+  extra 0.10 ns of hold uncertainty at the macros' clock pins.
 - The detailed placement stage moves SRAM capture registers to their pins
-  only where the register is the pin's direct load; twelve read pins drive a
-  wire buffer from global placement's repair instead.
-- Three mutants survive (see `runs/function.rst`); each was reasoned to be
-  unobservable, none was proved.
+  only where the register is the pin's direct load. Twelve read pins drive a
+  wire buffer from global placement's repair, which the ECO stage moves
+  beside the pin.
+- Three mutants survive the testbench (`runs/function.rst`). Each is proved
+  equivalent at the ports by `tests/mutant_proofs/run_proofs.sh`, two of
+  them under stated assumptions, and one (history_write stuck at 1) only
+  under the behavioral SRAM model, since it makes a read-write collision
+  that the macro does not define.
 - The lines of the remap crossing's flush corners are not reached by the
   top-level testbench (coverage still passes at 99.4%).
-- The lock check is not applicable in a clone outside the working area that
-  holds the locked limits' reference; in the working area it passes.
 
 ## Using it
 
@@ -96,8 +106,8 @@ empty HOME, `.ci/run` passed in 716 s.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, writes the
 hand-off views, runs the whole sign-off and the project's own checks, and
-fails if either fails. From a clean checkout of commit ecc8548 it took
-2 h 1 min (`runs/signoff_ecc8548.rst`). `make signoff SIGNOFF_ARGS=--record`
+fails if either fails. From a clean checkout of commit 127dc32 it took
+2 h 21 min (`runs/signoff_127dc32.rst`). `make signoff SIGNOFF_ARGS=--record`
 also renews `runs/signoff.csv`, against which sign-off's `record` check holds
 later runs. Each stage reruns only when the content of its inputs changes,
 so after a change to one stage only that stage and the ones after it run.
