@@ -30,7 +30,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 SIGNOFF_CONFIG := signoff/channelizer.toml
 
 .PHONY: all synth floorplan scan_replace power_grid clock_gates global_place detail_place place
-.PHONY: ci-place check-floorplan images early early-inputs clean-flow FORCE ci
+.PHONY: ci-place check-floorplan images early early-inputs clean-flow FORCE ci mutant-proofs
 
 all: place
 
@@ -141,10 +141,16 @@ include scripts/checks.mk
 # CI
 # The testbench with coverage and mutants, the flow through global placement with its
 # checks, the early sign-off run on the placed database and the four-state
-# reset check on the synthesized netlist. Each signoff run --only gets its own
-# output folder, since a run empties it.
+# reset check on the synthesized netlist, and the proofs of the surviving
+# mutants. Each signoff run --only gets its own output folder, since a run
+# empties it.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+	$(MAKE) --no-print-directory mutant-proofs
 	$(MAKE) --no-print-directory ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/05_global_place.odb
 	scripts/reset_xcheck.sh $(FLOW)/1_synth.v
+
+# Formal proofs that the mutants surviving the testbench are equivalent
+mutant-proofs:
+	TMPDIR=$(abspath $(BUILD)) tests/mutant_proofs/run_proofs.sh
