@@ -121,3 +121,12 @@ signoff_127dc32.
      - 0
      - 0
      - 959,741
+   * - signoff_127dc32 (working area)
+     - 1a823b2
+     - signoff run on the same results, lock and record compared: SIGNOFF PASS, 30 checks
+     - +0.189
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 959,741

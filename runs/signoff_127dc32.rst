@@ -143,3 +143,26 @@ registers' arrivals (latest less earliest, 0.330 ns), while sign-off's
 0.222 ns is the largest distance of one from their mean.
 
 runs/signoff.csv and doc/images/signoff_routed.png come from this run.
+
+The same results, judged in the working area
+--------------------------------------------
+
+The clone above has no locked limits' reference beside it, so its run could
+not compare the lock. Its build folder's flow results (synthesized netlist,
+final database and GDS) were copied into the working area's build folder at
+commit 1a823b2, which adds only this record, and ``signoff run
+signoff/channelizer.toml`` was run there without ``--record``, so that it
+compared both the lock and runs/signoff.csv:
+
+::
+
+    start 2026-12-21 06:06:32
+    end 2026-12-21 06:29:04
+    exit 0 wall 1352 s
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS channelizer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equalled the clean-checkout run's. Frozen, rebuilt, levels and
+faults have nothing listed in the configuration.

@@ -23,8 +23,10 @@ an empty build folder, rebuilt every result from the committed files in
 2 h 21 min, and the whole `signoff run signoff/channelizer.toml`, in modes
 func and shift at the slow, typical and fast corners, passed 28 checks with
 nothing pending. The project's own checks passed on the same database
-(`runs/signoff_127dc32.rst`). In that clone the lock, frozen, rebuilt,
-levels, faults and record checks were not applicable (see below). The design
+(`runs/signoff_127dc32.rst`). Judged again in the working area, where the
+locked limits' reference lies, the same results passed 30 checks, the lock
+and the record among them. Frozen, rebuilt, levels and faults have nothing
+to judge in this configuration. The design
 and flow of 127dc32 are those of 3b8f141. RTL changes after the freeze are
 listed in the specification (RTL freeze). The table gives the
 specification's targets against the measured results, with the run that gave
@@ -65,9 +67,9 @@ each figure.
   of a block over 10,000 cells does, because each of their decks took over
   20 minutes on this die. Sign-off says so in a note on every run.
 - The lock check is not applicable in a clone outside the working area that
-  holds the locked limits' reference, so the clean-checkout runs did not
-  compare the lock. In the working area it passes. The record check only
-  wrote runs/signoff.csv, since those runs recorded it.
+  holds the locked limits' reference, so `make signoff` in a clean checkout
+  does not compare the lock. The passing results were judged a second time in
+  the working area, where lock and record passed.
 - The flow is not bit-exact from one empty build to the next. The stages
   before the ECO had the same inputs in the runs of ecc8548 and 127dc32, yet
   the database that reached the ECO differed (setup +0.026 against -0.011 ns
@@ -90,8 +92,8 @@ each figure.
 ## Using it
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD,
-OpenROAD-flow-scripts ($FLOW_HOME), Yosys with read_slang, Verilator, Icarus
-Verilog, KLayout and the IHP SG13G2 kit ($PDK_ROOT). Python 3 with NumPy runs
+OpenROAD-flow-scripts ($FLOW_HOME), Yosys with read_slang, SBY with Yices,
+Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit ($PDK_ROOT). Python 3 with NumPy runs
 the model and the case generator.
 
 The test command, which CI runs, is:
@@ -99,10 +101,11 @@ The test command, which CI runs, is:
     make ci
 
 It runs the testbench, coverage and mutants through `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through global placement with
-its checks, `signoff run --early` on the placed database, the floorplan check
-and the four-state reset check. From a clean clone of commit b598959 with an
-empty HOME, `.ci/run` passed in 716 s.
+lock,design,bench,coverage,mutants`, the proofs of the surviving mutants
+(`make mutant-proofs`, SBY with Yices), the flow through global placement
+with its checks, `signoff run --early` on the placed database, the floorplan
+check and the four-state reset check. From a clean clone of commit c081bd1
+with an empty HOME, `.ci/run` passed in 927 s.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, writes the
 hand-off views, runs the whole sign-off and the project's own checks, and
