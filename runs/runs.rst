@@ -130,3 +130,12 @@ signoff_127dc32.
      - 0
      - 0
      - 959,741
+   * - drc_extra_127dc32
+     - 127dc32
+     - DRC alone with the extra rules and density: extra rules pass, density fails (no metal fill)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 959,741

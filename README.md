@@ -54,7 +54,8 @@ each figure.
 | Clock insertion and skew (own check) | none | insertion at most 2.40 ns, port registers within 0.330 ns | signoff_127dc32 | recorded |
 | Gate simulation, equivalence, crossings, LVS | pass | all pass on the final netlist and GDS | signoff_127dc32 | met |
 | DRC, the kit's main rules | no marker | 3 of 3 items pass | signoff_127dc32 | met |
-| DRC, the kit's extra rules and density | no marker | not run by `make signoff`: left out by the configuration, as at a release over 10,000 cells | none | not checked |
+| DRC, the kit's extra rules | no marker | 0 markers, run once outside `make signoff` | drc_extra_127dc32 | met |
+| DRC, density | no marker | every metal layer under its minimum (Metal2 14.4% against 35%), since no metal fill is inserted; Activ and GatPoly pass | drc_extra_127dc32 | open |
 | Line and branch coverage | 90% | 99.41% lines, 97.92% branches | signoff_127dc32 | met |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors proved equivalent by k-induction | signoff_127dc32 | met |
 
@@ -63,9 +64,12 @@ each figure.
 `signoff/pending` is empty. Left open or unchecked:
 
 - DRC with the kit's extra rules and the density rules is not part of
-  `make signoff`. The configuration leaves the extra rules out, as a release
-  of a block over 10,000 cells does, because each of their decks took over
-  20 minutes on this die. Sign-off says so in a note on every run.
+  `make signoff`. The configuration leaves them out, as a release of a block
+  over 10,000 cells does, because they take over an hour on this die.
+  Sign-off says so in a note on every run. Run once on the GDS of 127dc32
+  (`runs/drc_extra_127dc32.rst`), the extra rules gave no marker, and the
+  density rules failed on every metal layer, Metal1 to TopMetal2, because
+  the flow inserts no metal fill. Metal fill has not been added.
 - The lock check is not applicable in a clone outside the working area that
   holds the locked limits' reference, so `make signoff` in a clean checkout
   does not compare the lock. The passing results were judged a second time in
