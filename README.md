@@ -26,11 +26,10 @@ nothing pending. The project's own checks passed on the same database
 (`runs/signoff_127dc32.rst`). Judged again in the working area, where the
 locked limits' reference lies, the same results passed 30 checks, the lock
 and the record among them. Frozen, rebuilt, levels and faults have nothing
-to judge in this configuration. The design
-and flow of 127dc32 are those of 3b8f141. RTL changes after the freeze are
-listed in the specification (RTL freeze). The table gives the
-specification's targets against the measured results, with the run that gave
-each figure.
+to judge in this configuration. The design and flow of 127dc32 are those
+of 3b8f141. RTL changes after the freeze are listed in the specification
+(RTL freeze). The table gives the specification's targets against the
+measured results, with the run that gave each figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -57,7 +56,7 @@ each figure.
 | DRC, the kit's extra rules | no marker | 0 markers, run once outside `make signoff` | drc_extra_127dc32 | met |
 | DRC, density | no marker | every metal layer under its minimum (Metal2 14.4% against 35%), since no metal fill is inserted; Activ and GatPoly pass | drc_extra_127dc32 | open |
 | Line and branch coverage | 90% | 99.41% lines, 97.92% branches | signoff_127dc32 | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors proved equivalent by k-induction | signoff_127dc32 | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors proved equivalent by k-induction, two under stated assumptions | signoff_127dc32 | met |
 
 ## Open items
 
