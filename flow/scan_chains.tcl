@@ -28,8 +28,12 @@ proc clock_sinks {port} {
 
 set domains {clk_sample {0 1 2 3 4 5} clk_fabric {6 7}}
 set stitched 0
+# Registers are ordered by name, not by their odb handles, whose text holds
+# a memory address. Sorting by x later keeps this order among equal x, so
+# handle order made the chains differ from run to run.
 foreach {clock chains} $domains {
-    set registers($clock) [lsort -unique [clock_sinks $clock]]
+    set names [lsort -unique [lmap inst [clock_sinks $clock] { $inst getName }]]
+    set registers($clock) [lmap name $names { $block findInst $name }]
     incr stitched [llength $registers($clock)]
 }
 set scan_flops 0

@@ -73,10 +73,13 @@ measured results, with the run that gave each figure.
   holds the locked limits' reference, so `make signoff` in a clean checkout
   does not compare the lock. The passing results were judged a second time in
   the working area, where lock and record passed.
-- The flow is not bit-exact from one empty build to the next. The stages
-  before the ECO had the same inputs in the runs of ecc8548 and 127dc32, yet
-  the database that reached the ECO differed (setup +0.026 against -0.011 ns
-  there). The stage that differs was not found.
+- Up to commit 127dc32 the flow was not bit-exact from one empty build to
+  the next. A second build of 127dc32 matched the first through detailed
+  placement and differed from scan stitching on, because the stitching
+  ordered registers of equal x by their odb handles, whose text holds a
+  memory address. The next commit orders them by name, and two runs of that
+  stage then gave the same database. That commit changes the chains and so
+  the layout after them, and a `make signoff` of it is not yet recorded.
 - Hold is the thinnest margin, +0.047 ns after the ECO's reroute, against
   0.05 ns of repair margin. The flow's own timing read -0.01 ns with its
   extra 0.10 ns of hold uncertainty at the macros' clock pins.
