@@ -139,3 +139,12 @@ signoff_127dc32.
      - n/a
      - 0
      - 959,741
+   * - repeat_127dc32
+     - 127dc32, 26d8651
+     - second build from empty to global route: scan stitching was not repeatable, fixed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

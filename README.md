@@ -77,9 +77,10 @@ measured results, with the run that gave each figure.
   the next. A second build of 127dc32 matched the first through detailed
   placement and differed from scan stitching on, because the stitching
   ordered registers of equal x by their odb handles, whose text holds a
-  memory address. The next commit orders them by name, and two runs of that
-  stage then gave the same database. That commit changes the chains and so
-  the layout after them, and a `make signoff` of it is not yet recorded.
+  memory address (`runs/repeat_127dc32.rst`). Commit 26d8651 orders them by
+  name, and two builds then agreed through global route. That commit changes
+  the chains and so the layout after them, and a `make signoff` of it is not
+  yet recorded.
 - Hold is the thinnest margin, +0.047 ns after the ECO's reroute, against
   0.05 ns of repair margin. The flow's own timing read -0.01 ns with its
   extra 0.10 ns of hold uncertainty at the macros' clock pins.
