@@ -48,7 +48,7 @@ run_task() {
 
 # A job with a search task compares the two designs. When its proof fails,
 # the search runs a bounded check with only the port assertions, so that a
-# trace from it is a real difference and never a broken helper invariant.
+# trace from it is a real difference and never a broken auxiliary invariant.
 verdict() {
   local folder=$1
   local job=$2

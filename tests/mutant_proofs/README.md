@@ -18,7 +18,7 @@ Two models stand in for kit cells. `cells.sv` describes the clock gate `sg13g2_s
 
 The proofs that contain clock gates run with `clk2fflogic -nopeepopt`, so that each global step is one phase of the clock and every latch stays a latch. We leave out the default rewrite of latch-and-AND gates into flip-flops, because the second mutant is exactly such a gate clocked on the wrong phase. `clock_source.v` makes clk_sample, starting high. Inputs that come from flip-flops in the design are driven in the harness from flip-flops on the rising edge, so they change only at that edge.
 
-Every helper invariant is an assertion and is proved along with the main property. A miter job that fails its proof gets a second, bounded search (`search` task) with the helper invariants compiled out (`PORTS_ONLY`). Only a trace from that search is reported as a difference. In `tag_row_clock/unit` the search keeps the assertions on the macro pins, because the shared read data is sound only while they agree.
+Every auxiliary invariant is an assertion and is proved along with the main property. A miter job that fails its proof gets a second, bounded search (`search` task) with the auxiliary invariants compiled out (`PORTS_ONLY`). Only a trace from that search is reported as a difference. In `tag_row_clock/unit` the search keeps the assertions on the macro pins, because the shared read data is sound only while they agree.
 
 ## The proofs
 
@@ -46,7 +46,7 @@ Assumptions: scan_en and test_mode are low, both resets are applied at power-up,
 
 The unit's own port `history_write` changes, so the proof covers the sample input and the tap history of both designs, with one copy of the polyphase filter giving the read schedule to both. The filter's inputs (`frame_restart`, `frame_locked`, reset) are proved equal in both designs, so the mutant's own filter would issue the same reads. Everything after the history's read data is the same logic in both.
 
-The macro model keeps only the word at one address (`watch`), which is fixed but free, so the proof covers every address. It asserts that whenever any tap reads that address, the word is the same in both designs. A read returns the word as it was before the edge, as the kit's behavioral model does when the other port writes the same address. The helper invariants say that after a reset and until the first real write, the mutant writes zero to address 0 and only that word may differ, that the filter does not read address 0 in that time, and that afterwards every extra write repeats the word already stored at the current address. Assumptions: scan_en and test_mode are low, the sample reset is applied at power-up, and both designs start with the same registers and memory.
+The macro model keeps only the word at one address (`watch`), which is fixed but free, so the proof covers every address. It asserts that whenever any tap reads that address, the word is the same in both designs. A read returns the word as it was before the edge, as the kit's behavioral model does when the other port writes the same address. The auxiliary invariants say that after a reset and until the first real write, the mutant writes zero to address 0 and only that word may differ, that the filter does not read address 0 in that time, and that afterwards every extra write repeats the word already stored at the current address. Assumptions: scan_en and test_mode are low, the sample reset is applied at power-up, and both designs start with the same registers and memory.
 
 Note on collisions. The filter reads the newest sample one cycle after it is written, and the mutant writes that address again at that very edge. A cover in `history_harness.sv` reaches this after 35 cycles, at an edge where the original does not write. It is the task `collision` of `history.sby`. The driver does not run it, and we ran it once by hand with `sby -f history.sby collision` in the driver's temporary folder (42 s). The datasheet of RM_IHPSG13_2P_256x32_c2_bm_bist states in its introduction that there is no conflict handling between the ports, so in silicon that read is not defined. The proof holds for the RTL and the behavioral model only.
 
