@@ -8,7 +8,7 @@ The record of each run is the file named in the first column.
 
 signoff.csv is generated: sign-off writes it on a run with ``--record``
 (``make signoff SIGNOFF_ARGS=--record``); the committed one comes from the run
-signoff_127dc32.
+signoff_26d8651.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +148,12 @@ signoff_127dc32.
      - n/a
      - n/a
      - n/a
+   * - signoff_26d8651
+     - 26d8651
+     - make signoff from scan stitching on: SIGNOFF PASS, own checks pass
+     - +0.279
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 959,707
