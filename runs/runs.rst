@@ -157,3 +157,12 @@ signoff_26d8651.
      - 0
      - 0
      - 959,707
+   * - signoff_26d8651 (working area)
+     - 518a025
+     - signoff run on the same results, lock and record compared: SIGNOFF PASS, 30 checks
+     - +0.279
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 959,707

@@ -123,3 +123,21 @@ Own checks on the final database and netlist:
     RESET XCHECK PASS: no unknown control output in the 400 cycles after reset
 
 runs/signoff.csv and doc/images/signoff_routed.png come from this run.
+
+The same results, judged in the working area
+--------------------------------------------
+
+As for 127dc32, the flow results of this run were copied into the working
+area's build folder (the GDS's SHA-256 equal) at commit 518a025, which adds
+only this record, and ``signoff run signoff/channelizer.toml`` ran there
+without ``--record``:
+
+::
+
+    start 2026-12-21 09:20:44
+    end 2026-12-21 09:40:26
+    exit 0 wall 1182 s
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS channelizer: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -26,7 +26,7 @@ came from `make signoff` in a clean checkout. Its stages up to detailed
 placement were built from an empty folder for the run of commit 127dc32,
 which also passed (2 h 21 min, `runs/signoff_127dc32.rst`), and 26d8651
 reran from scan stitching, whose register order it makes repeatable. The
-results of 127dc32, judged again in the working area where the locked
+results of both runs, judged again in the working area where the locked
 limits' reference lies, passed 30 checks, the lock and the record among
 them. Frozen, rebuilt, levels and faults have nothing to judge in this
 configuration. RTL changes after the freeze are listed in the specification
