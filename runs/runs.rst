@@ -166,3 +166,12 @@ signoff_26d8651.
      - 0
      - 0
      - 959,707
+   * - lock_26d8651
+     - 26d8651
+     - locked limits with the die-area goal: lock, bench, placement and goals pass on the 26d8651 results
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 959,707

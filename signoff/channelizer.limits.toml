@@ -101,3 +101,8 @@ min = 2
 [[goal]]
 figure = "bench_max_bus_cycles"
 max = 2
+
+# Outline frozen with the RTL: 1.5:1 at 53% starting utilization, 2004.00 x 1334.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 2675000
