@@ -23,18 +23,19 @@ export CLOCK_SINK_REACH = 150
 export SETUP_MARGIN = 0.2
 export HOLD_MARGIN = 0.05
 # The ECO stage repairs on extracted parasitics, after which the whole block
-# is routed again; these margins cover the change of the routes.
+# is routed again; these margins cover the change of the routes. Hold ended
+# 3 ps under a margin of 0.05 ns at sign-off, on the endpoints that the ECO
+# had repaired to exactly that margin, so it gets twice that.
 export ECO_SETUP_MARGIN = 0.05
-export ECO_HOLD_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.10
 # Read by the ECO stage alone: more setup margin for the flow's port
 # budgets, which start about 0.1 ns early at the slow corner (see
-# flow/eco.tcl), and a capacitance margin in percent for sign-off's own
-# extraction
+# flow/eco.tcl), and capacitance and slew margins in percent for sign-off's
+# own extraction
 export ECO_PORT_MARGIN = 0.10
-export ECO_CAP_MARGIN = 15
-# and how far from a macro pin's loads a buffer on its net may stay (um)
-export ECO_PIN_REACH = 60
-ECO_SETTINGS := ECO_PORT_MARGIN ECO_CAP_MARGIN ECO_PIN_REACH
+export ECO_CAP_MARGIN = 20
+export ECO_SLEW_MARGIN = 20
+ECO_SETTINGS := ECO_PORT_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN
 
 # Global route (09_global_route)
 # Share of each layer's tracks withheld from the global router

@@ -81,6 +81,10 @@ export HISTORY_CHANNEL = 100
 # Rows are cut this far around every macro, so that its pins stay reachable
 export MACRO_HALO = 10
 
+# A buffer that alone drives a macro input may lie this far (um) from the
+# pin; farther ones are moved beside it (detailed placement and ECO)
+export MACRO_PIN_REACH = 60
+
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

@@ -38,6 +38,41 @@ foreach {role macro} [find_macros] {
 }
 puts "SRAM read capture: $moved registers moved beside their pins"
 
+# SRAM write side
+# Placement's repair buffers a net at its branch point, so a write-data bit
+# that feeds both fragment-queue macros left a buf_1 240 um from the odd
+# macro's pin, and that wire put the pin at 0.594 ns against its 0.595 ns
+# limit. A buffer whose only load is a macro input is moved beside the pin
+# when it lies farther than MACRO_PIN_REACH from it, so the long wire sits
+# ahead of the buffer.
+set reach [dbu $::env(MACRO_PIN_REACH)]
+set buffers 0
+foreach {role macro} [find_macros] {
+    set outline [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        set terms [$net getITerms]
+        if {[llength $terms] != 2 || [llength [$net getBTerms]] != 0} continue
+        set driver [lindex $terms [expr {[lindex $terms 0] eq $iterm}]]
+        set buffer [$driver getInst]
+        if {![$driver isOutputSignal] || ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} continue
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+        if {[$pin yMin] - [$outline yMin] < [$outline yMax] - [$pin yMax]} {
+            set y [expr {[$outline yMin] - $clearance - [[$buffer getMaster] getHeight]}]
+        } else {
+            set y [expr {[$outline yMax] + $clearance}]
+        }
+        set box [$buffer getBBox]
+        if {abs([$box xMin] - $x) + abs([$box yMin] - $y) <= $reach} continue
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr buffers
+    }
+}
+puts "SRAM write side: $buffers buffers moved beside their pins"
+
 # Legal placement
 detailed_placement
 optimize_mirroring

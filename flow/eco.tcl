@@ -33,9 +33,13 @@ puts [format "ECO: setup %.3f ns (slow), hold %.3f ns (fast), %d routing violati
 # Repair works on the extracted parasitics, with margins: setup and hold for
 # the change of the routes, setup also because the flow, with both corners
 # loaded, takes its port budgets from a register about 0.1 ns earlier than
-# sign-off does at the slow corner; capacitance because sign-off's own
-# extraction read up to 8% more on SRAM read pins. Changed cells are
-# legalized with the rest held in place.
+# sign-off does at the slow corner; capacitance and slew because sign-off's
+# own extraction read up to 8% more on SRAM read pins, and a pin repaired
+# only to its limit was left at 99.8% of it. Hold repair gets no setup
+# margin: the flow SDC leaves scan_en free, so scan inputs (SCD) read as
+# setup paths at full speed, and with the margin a hold repair stopped
+# 0.08 ns short on them. Changed cells are legalized with the rest held in
+# place.
 #
 # Rerouting only the changed nets failed on this block: wires that the
 # router had left at off-grid macro and port pins stopped it (DRT-1010), and
@@ -55,7 +59,7 @@ proc cell_states {block} {
 remove_fillers
 set before [cell_states $block]
 global_route -start_incremental
-repair_design -cap_margin $::env(ECO_CAP_MARGIN)
+repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_PORT_MARGIN)}] \
     -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -66,10 +70,10 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # pin driven by a hold delay cell 340 um away (0.61 ns slew against 0.595).
 # Repair cannot size a macro, and the hold repair places its cells on the
 # path, not at the pin. So a buffer that is the only load of a macro output,
-# and a hold delay cell that drives a macro input, are moved beside the pin
-# (the delay cell to the middle of its loads) when they lie farther than
-# ECO_PIN_REACH from it. The wire moves to the other side of the cell, where
-# a buffer, or the cell that drove the delay cell, drives it.
+# and a hold delay cell or buffer that drives a macro input, are moved beside
+# the pin (the driver to the middle of its loads) when they lie farther than
+# MACRO_PIN_REACH from it. The wire moves to the other side of the cell,
+# where a buffer, or the cell that drove the moved one, drives it.
 proc centre {iterms} {
     set x 0
     set y 0
@@ -81,7 +85,7 @@ proc centre {iterms} {
     return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-set reach [dbu $::env(ECO_PIN_REACH)]
+set reach [dbu $::env(MACRO_PIN_REACH)]
 set moved_to_pins 0
 foreach {role macro} [find_macros] {
     foreach iterm [$macro getITerms] {
@@ -104,7 +108,7 @@ foreach {role macro} [find_macros] {
             }
             if {$driver eq ""} continue
             set cell [$driver getInst]
-            set kind {^sg13g2_dlygate}
+            set kind {^sg13g2_(dlygate|buf_)}
             set target [centre [concat [list $iterm] $loads]]
         }
         if {![regexp $kind [[$cell getMaster] getName]]} continue

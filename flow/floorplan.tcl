@@ -136,6 +136,7 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 # Pins
 # Each list is spread evenly along its stretch of edge, in order; an empty
 # entry keeps its slot free, so that bus_in[k] and bus_out[k] line up.
+# concat drops an empty argument, so the free slots go in through list.
 proc place_edge {side layer from to pins} {
     set die [[ord::get_db_block] getDieArea]
     set count [llength $pins]
@@ -179,7 +180,7 @@ place_edge south Metal2 $gap_lx $gap_ux [concat \
 place_edge west Metal3 $band_ly $band_uy [concat \
     [bits bus_in 0 67] clk_fabric rst_fabric_n [bits beam_id 0 2] [bits bus_in 68 135]]
 place_edge east Metal3 $band_ly $band_uy [concat \
-    [bits bus_out 0 67] {} evt_config_drop {} {} {} [bits bus_out 68 135]]
+    [bits bus_out 0 67] [list {} evt_config_drop {} {} {}] [bits bus_out 68 135]]
 
 foreach term [$block getBTerms] {
     if {[llength [$term getBPins]] == 0} {

@@ -177,6 +177,23 @@ foreach term [$block getBTerms] {
     }
 }
 
+# Bus straight through
+# bus_in[k] and bus_out[k] at the same height, so that copies side by side
+# join each bit with a straight wire
+proc pin_y {block name} {
+    set term [$block findBTerm $name]
+    if {$term eq "NULL" || ![llength [$term getBPins]]} { return "" }
+    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set misaligned 0
+for {set bit 0} {$bit < 136} {incr bit} {
+    set west_y [pin_y $block "bus_in\[$bit\]"]
+    set east_y [pin_y $block "bus_out\[$bit\]"]
+    if {$west_y eq "" || $east_y eq "" || $west_y != $east_y} { incr misaligned }
+}
+if {$misaligned} { fault "$misaligned of 136 bus_out bits are not at the height of their bus_in bit" }
+
 # Routing layers
 # Signal wires up to Metal5; supply wires may use TopMetal1 but not TopMetal2
 foreach net [$block getNets] {

@@ -57,3 +57,26 @@ check-reset: $(filter $(FINAL_NETLIST),$(RESET_NETLIST))
 	OUT=$(CHECKS)/reset_xcheck scripts/reset_xcheck.sh $(RESET_NETLIST)
 
 checks: check-scan check-fanout check-clocks check-latency check-reset
+
+# Slew and capacitance against 90% of each pin's limit, at every corner, on
+# sign-off's parasitics. A margin target of the closure records, so it is
+# not part of checks.
+MARGINS_PARASITICS ?= $(BUILD)/signoff/channelizer/parasitics
+MARGIN_CORNERS := slow:slow_1p08V_125C:sg13g2_stdcell_slow_1p08V_125C:slow_1p08V_125C \
+    typ:typ_1p20V_25C:sg13g2_stdcell_typ_1p20V_25C:typ_1p20V_25C \
+    fast:fast_1p32V_m40C:sg13g2_stdcell_fast_1p32V_m40C:fast_1p32V_m55C
+
+.PHONY: pin-margins
+pin-margins:
+	@test -f $(FINAL_DATABASE) || { echo "PIN MARGINS FAIL: no database $(FINAL_DATABASE)"; exit 1; }
+	@mkdir -p $(CHECKS)
+	status=0; \
+	for entry in $(MARGIN_CORNERS); do \
+	  IFS=: read corner extraction cells macro <<< "$$entry"; \
+	  CORNER=$$corner DATABASE=$(FINAL_DATABASE) SPEF=$(MARGINS_PARASITICS)/$$extraction.spef \
+	    MASTERS=$(CHECKS)/pin_margins_masters.txt $(OPENROAD) scripts/pin_margins.tcl \
+	    > $(CHECKS)/pin_margins_$$corner.log 2>&1 || { echo "PIN MARGINS FAIL: $$corner session failed"; status=1; continue; }; \
+	  python3 scripts/pin_margins.py $$corner $(CHECKS)/pin_margins_$$corner.log $(CHECKS)/pin_margins_masters.txt \
+	    $(PLATFORM_DIR)/lib/$$cells.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM_NAME)_$$macro.lib || status=1; \
+	done; \
+	exit $$status
