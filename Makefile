@@ -137,6 +137,7 @@ include flow/backend.mk
 
 # The project's own checks on the final database and netlist
 include scripts/checks.mk
+include scripts/views.mk
 
 # CI
 # The testbench with coverage and mutants, the flow through global placement with its

@@ -15,12 +15,16 @@ read_db $::env(FLOW_DIR)/final.odb
 read_spef $handoff/channelizer_$corner.spef
 
 # Constraints
-# For the model, set_driving_cell is skipped, because write_timing_model
-# would count the clock port's driver into every arc.
+# For the model, set_driving_cell and set_load are skipped, because
+# write_timing_model would count the clock port's driver into every arc,
+# and in OpenROAD it counted the 20 fF output load twice (0.09 ns of
+# clock-to-output at the slow corner).
 set ::clock_tree_built 1
 if {$::env(VIEW) eq "liberty"} {
     rename set_driving_cell driving_cell_skipped
     proc set_driving_cell {args} {}
+    rename set_load load_skipped
+    proc set_load {args} {}
 }
 read_sdc $::env(CONSTRAINTS_DIR)/$::env(MODE).sdc
 
