@@ -1,53 +1,157 @@
 Channelizer integration notes
 =============================
 
-The channelizer is a flat hard block, a rectangle at 1.5:1 with its long side
-east-west, about 1,785 x 1,191 um by the current estimate. The LEF gives the
-exact outline once the first synthesis has set it. The processor places eight
-copies, one per uplink beam. Each copy takes its samples from the adjacent
-digitizer on the north edge, gives its slots to the downlink synthesizer on
-the south edge, and sits on the pass-through bus from the demodulators (west)
-to the router (east).
+The channelizer is a flat hard block in IHP SG13G2 (level ``channelizer``), a
+rectangle of 2004.00 x 1334.34 um with its long side east-west. The outline
+was frozen with the RTL and is that of run signoff_26d8651. The processor
+places eight copies, one per uplink beam. Each copy takes its samples from the
+adjacent digitizer on the north edge, gives its slots to the downlink
+synthesizer on the south edge, and sits on the pass-through bus from the
+demodulators (west) to the router (east). Everything that differs between the
+copies arrives on ports, so all eight are instances of the same views.
 
 Pins
 ----
 
-The pins are spread evenly along the stretch of edge given below, in the
-order listed (west to east on the north and south edges, south to north on
-the west and east edges). The LEF is the reference for exact positions.
+The pins are spread evenly along the stretch of edge given below, in the order
+listed (west to east on the north and south edges, south to north on the west
+and east edges), and each is rounded to the 0.48 um (north, south) or 0.42 um
+(west, east) track grid. Each pin is a 0.2 x 0.8 um rectangle that touches the
+die edge. Coordinates count from the lower left corner of the die. The table
+describes the views of run signoff_26d8651, and the LEF is the reference for
+exact positions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 26 58
+   :widths: 8 8 24 8 52
 
    * - Edge
      - Layer
-     - Stretch
+     - Stretch (um)
+     - Places
      - Pins in order
    * - north
      - Metal2
-     - between the two history stacks
+     - x from 720.51 to 1283.49, between the two history stacks
+     - 46
      - scan_in[0:7], scan_en, test_mode, rst_sample_n, in_valid, in_frame,
-       in_i[0:11], clk_sample, in_q[0:11], scan_out[0:7] (46 pins)
+       in_i[0:11], clk_sample, in_q[0:11], scan_out[0:7]
    * - south
      - Metal2
-     - between the two queue macros
+     - x from 720.51 to 1283.49, between the two queue macros
+     - 40
      - out_valid, out_frame, out_slot[0:4], out_i[0:15], out_q[0:15],
-       evt_frame_slip (40 pins)
+       evt_frame_slip
    * - west
      - Metal3
-     - between the queue row and the history block
+     - y from 154.53 to 942.84, between the queue row and the history block
+     - 141
      - bus_in[0:67], clk_fabric, rst_fabric_n, beam_id[0:2], bus_in[68:135]
-       (141 pins)
    * - east
      - Metal3
-     - between the queue row and the history block
+     - y from 154.53 to 942.84, between the queue row and the history block
+     - 141
      - bus_out[0:67], one free place, evt_config_drop, three free places,
-       bus_out[68:135] (137 pins)
+       bus_out[68:135]
 
-bus_in[k] and bus_out[k] are at the same height, so the bus runs straight
-through the block. Port meanings and timing are in "Channelizer interface",
-section "Ports".
+The east edge has as many places as the west edge over the same stretch, so
+bus_out[k] is at exactly the height of bus_in[k] for every bit, and the bus
+runs straight through the block. evt_config_drop faces rst_fabric_n.
+
+Inside the block each input pin drives one cell (a buffer, or a hold delay
+cell on most bus_in bits and on the sample inputs), and each clock pin drives
+two clock buffers. Each output is driven by a buffer. The LEF carries no
+antenna figures, so a router at the chip level cannot see these gates. The
+chip must check the nets into the block with the kit's antenna rules on the
+merged GDS, or place an sg13g2_antennanp diode beside each input pin.
+
+Port meanings are in "Channelizer interface", section "Ports", and the
+external delays, driver and load that the block was signed off with are in
+"Uplink channelizer specification", section "Port budgets".
+
+Eight copies on the bus
+-----------------------
+
+The eight copies sit in a row from west to east, and the bus runs through them
+in series. The demodulators drive bus_in of the westmost copy, bus_out of each
+copy drives bus_in of its east neighbour, and bus_out of the eastmost copy
+goes to the router.
+
+Every word on bus_in appears unchanged on bus_out exactly two clk_fabric
+cycles later, also during a sample reset and the warm-up. The block only
+snoops the bus and never holds, drops or alters a word. A chain of N copies
+therefore adds 2N clk_fabric cycles to the bus, as long as the chip puts no
+register between two copies. Eight copies add 16 cycles, or 160 ns at 100 MHz.
+Any register stage that the chip adds, for example where the bus turns from
+the end of one row to the start of the next, adds one cycle each. A remap for
+the copy at position p (0 for the westmost) reaches bus_in of that copy 2p
+cycles after it enters the chain, and the rule in "Channelizer interface",
+section "Remap packets", then gives the frame at which it applies.
+
+Each copy acts only on remaps whose beam field equals its beam_id strap.
+beam_id must be tied to a different constant, 0 to 7, on each copy, for
+example the position of the copy in the row, and must never change in
+operation. A tie cell at the chip level is enough. Two copies with the same
+beam_id would both take the same remaps.
+
+The copies cannot abut. The west edge also carries clk_fabric, rst_fabric_n
+and beam_id, the east edge carries evt_config_drop, and the chip must reach
+all of them. Abutted, evt_config_drop would also touch rst_fabric_n on the
+west edge of the neighbour. A routing channel is left between neighbours instead. In it
+the chip joins bus_out[k] to bus_in[k] with a straight Metal3 wire, since
+both are at the same height. It also brings clk_fabric,
+rst_fabric_n and beam_id[0:2] of the east copy and evt_config_drop of the west
+copy in from the north or south end of the channel, crossing the bus on Metal2
+or Metal4. That is about eight vertical tracks of 0.48 um, so a channel of
+10 um leaves room to spare. It must be wider where the chip also places cells
+in it (the beam_id tie cells or clk_fabric buffers). The LEF blocks Metal1 to
+TopMetal1 over the whole outline, so nothing of the chip crosses a copy below
+TopMetal2.
+
+The hop from bus_out of one copy to bus_in of the next is timed at the chip
+level. All copies must run on one fabric clock. The sample clock of each copy
+belongs to its digitizer and synthesizer and needs no relation to the others.
+From the Liberty views of run signoff_26d8651, taking the worst bit on each
+side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - clk_fabric to bus_out, 23 fF load
+     - 2.21 to 3.60
+     - 0.93 to 1.39
+   * - bus_in setup to clk_fabric, largest
+     - 1.33
+     - 0.44
+   * - bus_in hold after clk_fabric, largest
+     - 0.59
+     - 0.29
+
+With clk_fabric at the clock pins of both copies at the same time, a hop has
+about 5.0 ns of setup slack at the slow corner and about 0.6 ns of hold margin
+at the fast corner (clock to bus_out at 1 fF is at least 0.89 ns), both before
+the channel wire and the uncertainty of the chip. The fabric clock may
+therefore reach the east neighbour up to about 0.6 ns later than the west one,
+less the hold uncertainty. A clock that is passed along the row in the
+direction of the bus spends this margin at each hop.
+
+While rst_fabric_n of a copy is low, its bus stages are held clear
+("Channelizer interface", section "Pass-through bus"). Each copy east of it
+and the router then see zero words until two words after that reset ends, and
+remaps sent in that time are lost for them. A fabric reset of one copy thus
+interrupts the bus for everything east of it. The chip should reset the fabric
+domains of all copies together, or a single copy only while the bus carries
+nothing that matters.
+
+The demodulators may send a burst of up to eight remaps for one beam back to
+back, and on average one every eight clk_fabric cycles. A remap beyond that is
+dropped, one with delay 15 is rejected, and either way evt_config_drop of that
+copy pulses for one clk_fabric cycle. evt_frame_slip pulses for one clk_sample
+cycle on a loss of frame alignment. Both are plain pulses that the chip may
+count or ignore.
 
 Clocks and resets
 -----------------
@@ -76,75 +180,280 @@ Clocks and resets
      - asynchronous, active low
      - clk_fabric
 
-The two clocks are asynchronous to each other, and the block makes its own
-crossing between them. Each reset is synchronized inside the block, so the
-chip may assert it at any time and release it without regard to the clock.
-Both clocks must run while a reset is asserted, because the remap FIFO is
-emptied by a handshake that needs both. Either reset can be used alone, and
-"Channelizer interface", section "Resets", says what each one does. In
-particular a fabric reset leaves the slot stream running, and a sample reset
-leaves the bus running.
+The two clocks are asynchronous to each other, and the chip may run them from
+unrelated sources. The only crossings are inside the block (the remap FIFO,
+its flush handshake and the reset copies), each bounded by set_max_delay of
+7.35 ns with the hold check removed, as written in channelizer_func.sdc. The
+Liberty views do not contain these paths. Where the chip times a copy flat
+from the netlist and SPEF, it must apply the same exceptions and
+-reference_pin options to each instance, with the instance path put in front
+of each name. Note that a clock group between clk_sample and clk_fabric would
+remove the bound.
 
-The block's constraints assume the external delays given in "Uplink
-channelizer specification", section "Port budgets", an sg13g2_buf_4 driving
-every input and 20 fF on every output. These delays are taken against the
-clock as it arrives at the block's port registers, and the Liberty models
-contain the block's clock insertion delay.
+The clock arrives at the port registers as follows, in run signoff_26d8651
+(functional mode, extracted parasitics). The arrival is the mean over the port
+registers of the midpoint between early and late latency, counted from the
+clock pin, and the skew is the largest distance of a port register from that
+mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Port registers
+     - Mean arrival (ns)
+     - Skew (ns)
+   * - clk_sample
+     - slow
+     - 85
+     - 2.208
+     - 0.215
+   * - clk_sample
+     - typical
+     - 85
+     - 1.409
+     - 0.139
+   * - clk_sample
+     - fast
+     - 85
+     - 0.968
+     - 0.104
+   * - clk_fabric
+     - slow
+     - 274
+     - 1.141
+     - 0.104
+   * - clk_fabric
+     - typical
+     - 274
+     - 0.728
+     - 0.069
+   * - clk_fabric
+     - fast
+     - 274
+     - 0.492
+     - 0.041
+
+The specification's limit for this skew is 500 ps in a block with macros. Over
+all registers, the project's clocks check of the same run found insertion
+delays of 1.85 to 2.42 ns for clk_sample and 1.02 to 1.17 ns for clk_fabric at
+the slow corner. That check extracts at nominal RC for both corners, so its
+figures at the slow corner are a little lower.
+
+The port budgets count from the mean arrival at the port registers. A clock
+tree at the chip level should therefore treat each clock pin as a sink with
+the insertion delay above, so that the port registers of the block are clocked
+together with the registers on the other side. The Liberty views carry the
+clock tree of the block as the min_clock_tree_path and max_clock_tree_path
+arcs of each clock pin.
+
+Each reset is synchronized inside the block, so the chip may assert it at any
+time and release it without regard to the clock. At power-up both clocks must
+run, and both resets are held low together for at least eight clk_sample
+cycles (about 60 ns). They can then be released in either order. This is the
+sequence of the testbench and of the four-state reset check, which found no
+unknown control output in the 400 cycles after reset on the final netlist of
+run signoff_26d8651. Both clocks must also keep running while either reset is
+asserted, because the remap FIFO is emptied by a handshake that needs both.
+Either reset can be used alone, and "Channelizer interface", section "Resets",
+says what each one does.
 
 Supply
 ------
 
 The block has one supply, VDD at 1.2 V typical, and its ground, VSS. The
 macros' array supply (VDDARRAY) is tied to VDD inside the block. The supply
-pins are the block's TopMetal1 stripes, which run north-south across the
-whole block.
+pins are the block's TopMetal1 stripes, which run north-south over the whole
+height of the block. Each stripe is a pin shape, and VDD and VSS alternate
+every 38.835 um. In the views of run signoff_26d8651:
 
-The chip must provide:
+.. list-table::
+   :header-rows: 1
 
-* TopMetal2 straps east-west over the block, with vias down to every
-  TopMetal1 stripe of VDD and VSS
-* a static drop of its own, up to the block's pins, that fits the chip's
-  share of the IR budget, because the block's 36 mV per rail is counted from
-  those pins and the two drops add
+   * - Net
+     - Stripes
+     - Width (um)
+     - West edge of the first stripe (um)
+     - Pitch (um)
+   * - VSS
+     - 26
+     - 4.0
+     - 9.68
+     - 77.67
+   * - VDD
+     - 26
+     - 4.0
+     - 48.515
+     - 77.67
+
+The pitch is the nominal 75.6 um of the grid, stretched so that 26 pairs fit
+the core.
+
+The chip must place TopMetal2 straps east-west over each copy, VDD and VSS
+alternating, with one pair every 77.67 um or closer, and a TopVia2 array at
+each crossing of a strap with a stripe of the same net. At the pitch of the
+TopMetal1 stripes the two layers form a square mesh. The drop of the block was
+computed with each stripe held at the supply over its whole length, and it is
+the straps that make this true. Between two straps 77.67 um apart, the drop
+along a stripe is about 0.01 mV at the average current of the block (TopMetal1
+at 0.021 ohm per square, 4 um wide, 26 stripes a net).
+
+The specification's static drop limit is 3% of 1.2 V, or 36 mV, on each rail,
+counted from the supply of the chip to any cell in the block. The drops of the
+chip and of the block add up. The drop inside the block, from its TopMetal1
+pins, was 1.22 mV (0.10%) on VDD and 1.16 mV on VSS in run signoff_26d8651,
+with the activity of the workload run. The drop of the chip, up to and along
+the stripes of each copy, must therefore stay within 34.78 mV on VDD and
+34.84 mV on VSS. Each copy draws 118.7 mW at the typical corner in the same
+workload run, or about 99 mA.
 
 TopMetal2 belongs to the chip, and the block uses nothing above TopMetal1.
-Signals inside the block use Metal1 to Metal5, so chip signals must cross the
-block on TopMetal2 only.
+Signals inside the block use Metal1 to Metal5, so chip signals can cross the
+block only on TopMetal2, beside the straps.
 
-Configuration bus
------------------
+Metal fill and density
+----------------------
 
-The block only snoops the bus. Every word on bus_in appears unchanged on
-bus_out exactly two clk_fabric cycles later outside a fabric reset, and that
-includes a sample reset and the warm-up. It never holds, drops or
-alters a word, so the router sees a fixed delay of two cycles. After a fabric
-reset bus_out is zero until two words have passed.
+The block is delivered without metal fill. The flow places filler cells, which
+bring Activ and GatPoly to their density, but no metal fill, so every metal
+layer is below the kit's minimum density and the block has no TopMetal2 at
+all. Fill is left to the chip. The kit's fill script fills only inside a seal
+ring, which the block does not have, and TopMetal2 and the 800 x 800 um
+density windows belong to the chip. Fill at the chip level will therefore
+reach into the area of each copy.
 
-A copy acts only on remap packets whose beam field equals its beam_id strap.
-beam_id must be tied to a different value (0 to 7) for each of the eight
-copies and must not change in operation. The sender may send a burst of up to
-eight remaps for one beam back to back, and on average one every eight
-clk_fabric cycles. A remap beyond that is dropped, one with delay 15 is rejected, and
-either way evt_config_drop pulses for one clk_fabric cycle. evt_frame_slip pulses for
-one clk_sample cycle on a loss of frame alignment. Both are plain pulses that
-the chip may count or ignore.
+The block's timing was signed off without fill capacitance, and its SPEF holds
+none. Fill in the area of the block adds coupling that this SPEF does not
+contain, so the chip must time the copies on parasitics extracted after fill.
+The margins of the block in run signoff_26d8651 were +0.279 ns of setup slack
+(clk_sample, slow corner) and +0.047 ns of hold slack (fast corner).
+
+The kit's density deck on the unfilled GDS measured the following. These are
+global figures over the block alone, from run drc_extra_127dc32 on the GDS of
+commit 127dc32.
+
+.. list-table:: Density of the unfilled block, run drc_extra_127dc32
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Global limits
+     - 800 x 800 um windows
+     - Short of the minimum
+   * - Activ
+     - 35.25%
+     - 35 to 55%
+     - 25 to 65%
+     - none
+   * - GatPoly
+     - 23.08%
+     - at least 15%
+     -
+     - none
+   * - Metal1
+     - 27.42%
+     - 35 to 60%
+     - 25 to 75%
+     - 7.58 points
+   * - Metal2
+     - 14.40%
+     - 35 to 60%
+     - 25 to 75%
+     - 20.60 points
+   * - Metal3
+     - 17.83%
+     - 35 to 60%
+     - 25 to 75%
+     - 17.17 points
+   * - Metal4
+     - 12.18%
+     - 35 to 60%
+     - 25 to 75%
+     - 22.82 points
+   * - Metal5
+     - 13.34%
+     - 35 to 60%
+     - 25 to 75%
+     - 21.66 points
+   * - TopMetal1
+     - 10.38%
+     - 25 to 70%
+     -
+     - 14.62 points
+   * - TopMetal2
+     - 0.00%
+     - 25 to 70%
+     -
+     - 25.00 points
+
+The TopMetal2 straps count toward the TopMetal2 density of the chip.
 
 Test
 ----
 
-In functional use scan_en and test_mode must be held at 0. The eight scan
-chains run from scan_in[n] to scan_out[n] on the north edge, chains 0 to 5 on
-clk_sample and 6 and 7 on clk_fabric, and shift at 25 MHz with both scan_en
-and test_mode at 1. The SRAM macros are disabled while scan_en is high.
-Chains 0 to 5 hold 906 or 907 flip-flops each and chains 6 and 7 hold 570.
+In functional use scan_en and test_mode must be held at 0. For scan shift both
+are 1, both clocks run at 25 MHz, and rst_sample_n and rst_fabric_n must be
+held high, because test_mode passes the reset ports straight to the
+flip-flops. All clock gates are open in shift. The SRAM macros are disabled
+while scan_en is high, so a shift never disturbs their contents, and the
+macros are not tested through the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - rst_sample_n, rst_fabric_n
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - as in operation
+     - 136 MHz and 100 MHz
+   * - shift
+     - 1
+     - 1
+     - 1
+     - both 25 MHz
+
+Chain n runs from scan_in[n] to scan_out[n], and both ports are on the north
+edge. Each chain stays in one clock domain. The chains are stitched by
+placement, so their lengths belong to a run. In run signoff_26d8651 the
+project's scan flush check shifted a pattern through each chain of the final
+netlist and saw it out after the length of its chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops per chain
+   * - 0, 1, 3, 4
+     - clk_sample
+     - 907
+   * - 2, 5
+     - clk_sample
+     - 906
+   * - 6, 7
+     - clk_fabric
+     - 570
+
+That is 6,580 flip-flops in all. A shift through the longest chain takes 907
+cycles, or 36.3 us at 25 MHz. In channelizer_shift.sdc each scan port has
+10 ns of the 40 ns period outside the block. Of the test modes only shift is
+constrained, so a capture cycle (test_mode at 1, scan_en at 0) was not timed.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final routed database into
-build/handoff. Each Liberty file is written in a session that has only its
-own corner loaded, and without the SDC's input driver, so that the clock
-port's driver is not counted into every arc.
+build/handoff. Each Liberty file is written in a session that has only its own
+corner loaded, and without the input driver of the SDC, so that the driver of
+the clock port is not counted into every arc. The views below are those of the
+sign-off run of commit 26d8651 and will be replaced by those of the release
+run.
 
 .. list-table::
    :header-rows: 1
@@ -152,32 +461,50 @@ port's driver is not counted into every arc.
    * - View
      - File
      - Contents
+     - Commit
+     - Run
    * - GDS
      - channelizer.gds
-     - the full layout, with the SRAM macros merged
+     - the full layout with the SRAM macros merged, without metal fill or
+       seal ring
+     - 26d8651
+     - signoff_26d8651
    * - LEF
      - channelizer.lef
-     - outline, pins, and obstructions on Metal1 to TopMetal1
+     - outline, pins, supply stripes, and obstructions on Metal1 to
+       TopMetal1 over the whole outline, without antenna figures
+     - 26d8651
+     - signoff_26d8651
    * - Liberty
      - channelizer_slow.lib, channelizer_fast.lib
      - timing model of the block at the slow corner (1.08 V, 125 C) and at
-       the fast corner (1.32 V, -40 C), functional mode
+       the fast corner (1.32 V, -40 C), functional mode, with the clock
+       insertion delay
+     - 26d8651
+     - signoff_26d8651
    * - netlist
      - channelizer.v
-     - Verilog gate netlist with scan, without fill cells
+     - Verilog gate netlist with scan, without filler cells
+     - 26d8651
+     - signoff_26d8651
    * - SPEF
      - channelizer_slow.spef, channelizer_fast.spef
-     - parasitics of the routed block, for flat timing of the chip, with the
-       capacitance scaled by 1.12 and 0.88 from the nominal extraction
+     - parasitics of the routed block without fill, for flat timing of the
+       chip, with the capacitance scaled by 1.12 and 0.88 from the nominal
+       extraction
+     - 26d8651
+     - signoff_26d8651
    * - SDC
      - channelizer_func.sdc, channelizer_shift.sdc
      - constraints for the two modes, written out with each port delay
-       referred to a register clock pin
+       referred to a register clock pin, and the crossing exceptions
+     - 26d8651
+     - signoff_26d8651
 
 Sign-off state
 --------------
 
-The block is not signed off yet. Its state, with every open item and the best
-figure so far, is kept in the table of targets and measured results in the
-README. Until that table shows the block signed off, every view above is
-preliminary.
+The block passed sign-off (SIGNOFF PASS) at commit 26d8651 in run
+signoff_26d8651, in modes func and shift at the slow, typical and fast
+corners. What is left open or unchecked, with the reason for each item, is
+listed in "Channelizer release 1.0", section "Open items".

@@ -771,6 +771,22 @@ is not yet available.
      - 36
      - not yet measured
 
+Metal fill and density
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block is delivered without metal fill, and fill is left to the chip. The
+filler cells keep Activ and GatPoly above their minimum density, but every
+metal layer stays below the kit's minimum, so the kit's density rules are not
+part of the block's sign-off. We leave fill to the chip because the kit's
+fill script fills only inside a seal ring, which a block does not have, and
+because TopMetal2 and the 800 x 800 um density windows belong to the chip
+(one window can take in parts of two copies and the space between them).
+Note that our timing sign-off carries no fill capacitance. Fill that the chip
+places in the block's area adds coupling that the block's SPEF does not
+contain, so the chip must time the block on parasitics extracted after fill.
+The densities of the unfilled block are given in "Channelizer integration
+notes", section "Metal fill and density".
+
 Reference model and tables
 --------------------------
 
