@@ -436,7 +436,7 @@ arrival at those registers.
 The trees are built with leaf clusters of at most eight sinks and a buffer
 every 100 um along the trunk. In the routed block, with extracted
 parasitics, the clock arrives at the registers as follows (ns, midpoint of
-early and late, from the project's clocks check in the run signoff_127dc32):
+early and late, from the project's clocks check in the run signoff_4477ac4):
 
 .. list-table::
    :header-rows: 1
@@ -448,29 +448,29 @@ early and late, from the project's clocks check in the run signoff_127dc32):
      - Skew, port registers
    * - clk_sample
      - slow
-     - 1.84 to 2.40
-     - 0.56
-     - 0.33
+     - 1.789 to 2.243
+     - 0.454
+     - 0.320
    * - clk_sample
      - fast
-     - 0.83 to 1.07
-     - 0.24
-     - 0.18
+     - 0.789 to 1.021
+     - 0.232
+     - 0.181
    * - clk_fabric
      - slow
-     - 1.02 to 1.18
-     - 0.15
-     - 0.14
+     - 1.016 to 1.221
+     - 0.205
+     - 0.139
    * - clk_fabric
      - fast
-     - 0.45 to 0.51
-     - 0.07
-     - 0.07
+     - 0.444 to 0.527
+     - 0.083
+     - 0.064
 
-Every port register is within 0.23 ns of the mean arrival at the port
-registers of its clock (sign-off's figure, 0.222 ns for clk_sample at the
-slow corner), against the 500 ps that sign-off allows in a block with
-macros.
+Every port register is within 0.20 ns of the mean arrival at the port
+registers of its clock (sign-off's figure in the same run, 0.197 ns for
+clk_sample at the slow corner), against the 500 ps that sign-off allows in a
+block with macros.
 
 Scan
 ----
@@ -682,7 +682,10 @@ Each read data bit is therefore captured by a register beside its pin, with
 no logic in between. The macro's delay also grows with its load, so nothing
 else hangs on the read data. This holds for the history reads in the channel
 and for the queue reads in the band. After routing, with extracted
-parasitics, the worst read path (odd queue, B_DOUT[18]) keeps 0.09 ns.
+parasitics, the worst read path in run signoff_4477ac4 (odd queue,
+B_DOUT[22]) keeps 0.115 ns, and it is also the block's worst setup path:
+14 read pins still drive a buffer first, because their capture register was
+not the pin's direct load when it was placed.
 Where a capture register ended up several buffers from its pin, the read
 data pin carries up to 0.09 pF against the macro's limit of 0.064 pF, so
 those registers must be placed against the pins.
@@ -755,10 +758,11 @@ cell or macro. The grid has three layers:
 
 VDDARRAY is tied to VDD. TopMetal2 carries nothing and is left to the chip.
 Metal5 is shared with signals in the band, where the bus and the north-south
-data path also need it. The measured drop, from the workload run's activity,
-is not yet available.
+data path also need it. The measured drop comes from run signoff_4477ac4,
+with the workload run's activity and each TopMetal1 stripe held at the
+supply.
 
-.. list-table:: Static drop
+.. list-table:: Static drop, run signoff_4477ac4
    :header-rows: 1
 
    * - Rail
@@ -766,10 +770,10 @@ is not yet available.
      - Measured (mV)
    * - VDD
      - 36
-     - not yet measured
+     - 1.07 (0.09%)
    * - VSS
      - 36
-     - not yet measured
+     - 1.61 (0.13%)
 
 Metal fill and density
 ~~~~~~~~~~~~~~~~~~~~~~

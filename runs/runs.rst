@@ -8,7 +8,7 @@ The record of each run is the file named in the first column.
 
 signoff.csv is generated: sign-off writes it on a run with ``--record``
 (``make signoff SIGNOFF_ARGS=--record``); the committed one comes from the run
-signoff_26d8651.
+signoff_4477ac4.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +175,73 @@ signoff_26d8651.
      - n/a
      - n/a
      - 959,707
+   * - views_26d8651
+     - 26d8651
+     - hand-off views read back: layout and slacks pass, slow models over 5% (output load counted twice), bus bits misaligned; fixed in b5e6530 and 4477ac4
+     - +0.279
+     - 0
+     - +0.047
+     - n/a
+     - n/a
+     - 959,707
+
+   * - margins_4477ac4 (trials)
+     - b5e6530
+     - 06 to 09 with write-side buffers beside the pins on the 26d8651 placement; ECO on the 26d8651 route: hold repair with a setup margin stopped at +0.017 ns, so the margin was dropped
+     - +0.009 (09)
+     - 0 (09)
+     - +0.05 (09)
+     - n/a
+     - n/a
+     - n/a
+
+   * - signoff_4477ac4
+     - 4477ac4
+     - make signoff from an empty build: SIGNOFF PASS, own checks pass
+     - +0.115
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 960,449
+
+   * - repeat_4477ac4
+     - 4477ac4
+     - second build from empty to the views: 27 of 27 databases and views equal
+     - +0.115
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 960,449
+
+   * - views_4477ac4
+     - 4477ac4
+     - views read back: layout and models pass, hold at the fast corner 7 ps optimistic with the slow corner's SDC
+     - +0.115
+     - 0
+     - +0.063
+     - n/a
+     - n/a
+     - 960,449
+
+   * - release_4477ac4
+     - 4477ac4
+     - working area: signoff run with lock, goals and record, and signoff run --release
+     - +0.115
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 960,449
+
+   * - drc_extra_4477ac4
+     - 4477ac4
+     - DRC with the kit's extra rules and density on the release GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (extra), density fails
+     - 960,449
+

@@ -11,88 +11,100 @@ carrier can be split across gaps or rebuilt from fragments without a phase
 step. The block runs at 136 MHz (clk_sample) and 100 MHz (clk_fabric), with
 six two-port 256x32 SRAM macros.
 
+**Release 1.0** is commit 4477ac4. Its `make signoff` from an empty build
+gave SIGNOFF PASS, and the views of `make handoff` at that commit are the
+ones handed to the chip (`doc/release.rst`).
+
 ![layout](doc/images/signoff_routed.png)
 
-Signal routing of the final database of commit 26d8651 (supply grid hidden;
-the six SRAM macros are the dark blocks), drawn by `make route-images`.
+Signal routing of the final database of commit 4477ac4 (supply grid hidden;
+the six SRAM macros are the dark blocks), drawn by flow/route_images.tcl,
+the script of `make route-images`.
 
 ## Status
 
-**SIGNOFF PASS** at commit 26d8651. The whole `signoff run
-signoff/channelizer.toml`, in modes func and shift at the slow, typical and
-fast corners, passed 28 checks with nothing pending, and the project's own
-checks passed on the same database (`runs/signoff_26d8651.rst`). That run
-came from `make signoff` in a clean checkout. Its stages up to detailed
-placement were built from an empty folder for the run of commit 127dc32,
-which also passed (2 h 21 min, `runs/signoff_127dc32.rst`), and 26d8651
-reran from scan stitching, whose register order it makes repeatable. The
-results of both runs, judged again in the working area where the locked
-limits' reference lies, passed 30 checks, the lock and the record among
-them. Frozen, rebuilt, levels and faults have nothing to judge in this
-configuration. RTL changes after the freeze are listed in the specification
-(RTL freeze). The table gives the specification's targets against the
-measured results, with the run that gave each figure.
+**SIGNOFF PASS** at commit 4477ac4, release 1.0. `make signoff` ran in a
+clean checkout from an empty build folder (2 h 16 min to the hand-off views,
+then the whole `signoff run signoff/channelizer.toml`, in modes func and shift
+at the slow, typical and fast corners): 28 checks passed with nothing
+pending, and the project's own checks passed on the same database
+(`runs/signoff_4477ac4.rst`). A second clone built the same commit side by
+side, and the 27 files compared, every stage database, the GDS and the
+views, were equal
+(`runs/repeat_4477ac4.rst`). The same results, judged again in the working
+area where the locked limits' reference lies, passed with lock, goals and
+record among the checks, and so did `signoff run --release`
+(`runs/release_4477ac4.rst`). Frozen, rebuilt, levels and faults have nothing
+to judge in this configuration. RTL changes after the freeze are listed in
+the specification (RTL freeze). The table gives the specification's targets
+against the measured results, with the run that gave each figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| clk_sample setup, slow corner, extracted | 7.35 ns, 5% OCV | +0.279 ns (worst of func and shift, every corner) | signoff_26d8651 | met |
-| Hold, every corner, both modes | 0 ns | +0.047 ns | signoff_26d8651 | met |
-| clk_fabric setup, slow corner | 10.0 ns | +2.053 ns | signoff_26d8651 | met |
-| Latency, last sample to first slot | at most 88 cycles, same every frame | 50 cycles in every bench run; 50 on the final netlist in the fullscale and slip runs (own check) | signoff_26d8651 | met |
-| Throughput | one frame per 32 cycles | 32.0 cycles per frame | signoff_26d8651 | met |
-| Pass-through bus | exactly 2 fabric cycles | 2 in every run | signoff_26d8651 | met |
-| Cells | about 31,000 planned, ceiling 62,000 | 44,489 logic cells and 6,580 registers at synthesis; 58,000 placed cells after scan, tree and repair | signoff_26d8651 | planned size corrected |
-| Outline | 1.5:1, 53% at the floorplan | 2004.00 x 1334.34 um (2,674,017 um2); 53.1% at the floorplan, 58.6% routed | signoff_26d8651 | met |
-| Static IR drop per rail | 3% | 0.10% (1.22 mV), fed from the TopMetal1 pins | signoff_26d8651 | met |
-| Power | none | 118.7 mW at typical, workload run | signoff_26d8651 | recorded |
-| Routing | no marker, Metal1 to Metal5 | 0 router markers, antennas pass | signoff_26d8651 | met |
-| Clock slew at typical | 150 ps | 77.3 ps | signoff_26d8651 | met |
-| Port-register skew | 500 ps of the mean (block with macros) | 215 ps | signoff_26d8651 | met |
-| Electrical | fanout 8, Liberty slew and capacitance | every pin within its limits; SRAM A_DIN[21] at 0.594 of 0.595 ns slew | signoff_26d8651 | met |
-| Scan shift (own check) | every chain flushes | 8 chains of 906/907 (clk_sample) and 570 (clk_fabric) flip-flops | signoff_26d8651 | met |
-| Four-state reset (own check) | no unknown control output after reset | none in 400 cycles, final netlist | signoff_26d8651 | met |
-| frame_phase / bin_index loads (own check) | at most 16 in the routed database | at most 13, 421 copies | signoff_26d8651 | met |
-| Clock insertion and skew (own check) | none | insertion at most 2.42 ns, port registers within 0.319 ns | signoff_26d8651 | recorded |
-| Gate simulation, equivalence, crossings, LVS | pass | all pass on the final netlist and GDS | signoff_26d8651 | met |
-| DRC, the kit's main rules | no marker | 3 of 3 items pass | signoff_26d8651 | met |
-| DRC, the kit's extra rules | no marker | 0 markers, run once outside `make signoff` | drc_extra_127dc32 | met |
-| DRC, density | no marker | every metal layer under its minimum (Metal2 14.4% against 35%), since no metal fill is inserted; Activ and GatPoly pass | drc_extra_127dc32 | open |
-| Line and branch coverage | 90% | 99.41% lines, 97.92% branches | signoff_26d8651 | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors proved equivalent by k-induction, two under stated assumptions | signoff_26d8651 | met |
+| clk_sample setup, slow corner, extracted | 7.35 ns, 5% OCV | +0.115 ns (worst of func and shift, every corner), on the odd queue macro's read path | signoff_4477ac4 | met |
+| Hold, every corner, both modes | 0 ns | +0.063 ns | signoff_4477ac4 | met |
+| clk_fabric setup, slow corner | 10.0 ns | +1.947 ns | signoff_4477ac4 | met |
+| Latency, last sample to first slot | at most 88 cycles, same every frame | 50 cycles in every bench run; 50 on the final netlist in the fullscale and slip runs (own check) | signoff_4477ac4 | met |
+| Throughput | one frame per 32 cycles | 32.0 cycles per frame | signoff_4477ac4 | met |
+| Pass-through bus | exactly 2 fabric cycles | 2 in every run | signoff_4477ac4 | met |
+| Cells | about 31,000 planned; the limits carry 62,000 and the size check allows 1.5 times that | 44,489 logic cells and 6,580 registers at synthesis, buffers and ties aside as the size check counts them (0.72 of 62,000). With the 46,946 buffers and ties of ABC's mapping, which the floorplan stage removes, the netlist has 91,435 cells (1.47 of 62,000). 58,045 placed cells after scan, tree and repair | signoff_4477ac4 | planned size corrected |
+| Outline | 1.5:1, 53% at the floorplan; die at most 2,675,000 um2 | 2004.00 x 1334.34 um (2,674,017 um2); 53.1% at the floorplan, 58.6% routed | signoff_4477ac4 | met |
+| Static IR drop per rail | 3% | 0.13% (1.61 mV), fed from the TopMetal1 pins | signoff_4477ac4 | met |
+| Power | none | 118.3 mW at typical, workload run | signoff_4477ac4 | recorded |
+| Routing | no marker, Metal1 to Metal5 | 0 router markers, antennas pass | signoff_4477ac4 | met |
+| Clock slew at typical | 150 ps | 73.4 ps | signoff_4477ac4 | met |
+| Port-register skew | 500 ps of the mean (block with macros) | 197 ps | signoff_4477ac4 | met |
+| Electrical | fanout 8, Liberty slew and capacitance | every pin within its limits, none above 90% of its slew or capacitance limit at any corner (`make pin-margins`) | signoff_4477ac4 | met |
+| Scan shift (own check) | every chain flushes | 8 chains of 907, 907, 906, 907, 907, 906 (clk_sample) and 570, 570 (clk_fabric) flip-flops | signoff_4477ac4 | met |
+| Four-state reset (own check) | no unknown control output after reset | none in the 400 cycles after reset, final netlist | signoff_4477ac4 | met |
+| frame_phase / bin_index loads (own check) | at most 16 in the routed database | at most 13, 421 copies | signoff_4477ac4 | met |
+| Clock insertion and skew (own check) | none | insertion at most 2.24 ns (clk_sample, slow corner), port registers within 0.320 ns of each other | signoff_4477ac4 | recorded |
+| Gate simulation, equivalence, crossings, LVS | pass | all pass on the final netlist and GDS | signoff_4477ac4 | met |
+| DRC, the kit's main rules | no marker | 3 of 3 items pass | signoff_4477ac4 | met |
+| DRC, the kit's extra rules | no marker | 0 markers from 862 rules, run once on the release GDS outside `make signoff` | drc_extra_4477ac4 | met |
+| DRC, density | no marker | every metal layer under its minimum (Metal1 27.4%, Metal2 14.4%, Metal3 17.9%, Metal4 12.2%, Metal5 13.2% against 35%; TopMetal1 10.4%, TopMetal2 0% against 25%), since the block carries no metal fill; Activ 35.3% and GatPoly 23.1% pass | drc_extra_4477ac4 | open, fill left to the chip |
+| Two builds from empty folders | equal | 27 of 27 databases and views equal, GDS equal as layouts | repeat_4477ac4 | met |
+| Line and branch coverage | 90% | 99.41% lines, 97.92% branches | signoff_4477ac4 | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors proved equivalent by k-induction, two under stated assumptions | signoff_4477ac4 | met |
 
 ## Open items
 
 `signoff/pending` is empty. Left open or unchecked:
 
+- Setup at clk_sample fell from +0.279 ns (26d8651) to +0.115 ns. It meets
+  the specification but not the +0.2 ns that we meant to keep while raising
+  the hold margin. The worst path runs from the odd queue macro's B_DOUT[22]
+  through two wire buffers to its capture register: the ECO's repair put a
+  buf_1 on the pin's net, and its pin rule moved that buffer beside the pin
+  after timing repair (`runs/margins_4477ac4.rst`). The fix, a capture
+  register beside its pin even where a buffer stood between them, and the
+  pin rule ahead of timing repair, is not in 1.0.
+- Detailed placement moves an SRAM capture register to its pin only where
+  the register is the pin's direct load, which left the path above.
+- Hold is +0.063 ns. The ECO stopped at +0.072 ns, short of its 0.10 ns
+  margin, on scan inputs that the flow SDC, with scan_en free, also times
+  for setup. The estimates before routing use one wire RC for both corners,
+  which is the likely reason the first route loses about 0.1 ns of hold at
+  the fast corner; a per-corner estimate was not tried.
+- The handed-off SDC of each mode is written in the slow corner's session,
+  so its input delays refer to the register that sign-off picks at the slow
+  corner. At the fast corner a plain OpenSTA session with that SDC read hold
+  at scan_in[5] 7 ps better than sign-off (`runs/views_4477ac4.rst`). An SDC
+  view per corner is not in 1.0.
+- The Liberty models are nominal: write_timing_model does not apply the 5%
+  derate. They lie within 4.4% of the port budgets of flat timing.
 - DRC with the kit's extra rules and the density rules is not part of
-  `make signoff`. The configuration leaves them out, as a release of a block
-  over 10,000 cells does, because they take over an hour on this die.
-  Sign-off says so in a note on every run. Run once on the GDS of 127dc32
-  (`runs/drc_extra_127dc32.rst`), the extra rules gave no marker, and the
-  density rules failed on every metal layer, Metal1 to TopMetal2, because
-  the flow inserts no metal fill. Metal fill has not been added.
+  `make signoff` or of a release run of a block over 10,000 cells, because
+  they take over an hour on this die. Run once on the release GDS
+  (`runs/drc_extra_4477ac4.rst`), the main and extra rules gave no marker.
+- The block carries no metal fill, and each metal layer is under the kit's
+  minimum density. Fill is left to the chip, for the reasons in the
+  specification (Metal fill and density); the densities are in the
+  integration notes.
 - The lock check is not applicable in a clone outside the working area that
   holds the locked limits' reference, so `make signoff` in a clean checkout
   does not compare the lock. The passing results were judged a second time in
-  the working area, where lock and record passed.
-- Up to commit 127dc32 the flow was not bit-exact from one empty build to
-  the next. A second build of 127dc32 matched the first through detailed
-  placement and differed from scan stitching on, because the stitching
-  ordered registers of equal x by their odb handles, whose text holds a
-  memory address (`runs/repeat_127dc32.rst`). Commit 26d8651 orders them by
-  name, and two builds then agreed through global route. Detailed route and
-  the later stages were not compared between two builds.
-- The passing run of 26d8651 reran from scan stitching in the checkout of
-  127dc32. A `make signoff` of 26d8651 from an empty build has not been run.
-- Two margins are thin. Hold is +0.047 ns after the ECO's reroute, against
-  0.05 ns of repair margin. The slew on A_DIN[21] of the odd fragment-queue
-  macro is 0.594 ns at the slow corner against its limit of 0.595 ns,
-  because the ECO repairs capacitance with a margin but slew only to the
-  limit.
-- The detailed placement stage moves SRAM capture registers to their pins
-  only where the register is the pin's direct load. Twelve read pins drive a
-  wire buffer from global placement's repair, which the ECO stage moves
-  beside the pin.
+  the working area, where lock, goals and record passed.
 - Three mutants survive the testbench (`runs/function.rst`). Each is proved
   equivalent at the ports by `tests/mutant_proofs/run_proofs.sh`, two of
   them under stated assumptions, and one (history_write stuck at 1) only
@@ -100,6 +112,8 @@ measured results, with the run that gave each figure.
   that the macro does not define.
 - The lines of the remap crossing's flush corners are not reached by the
   top-level testbench (coverage still passes at 99.4%).
+- Only the modes func and shift are constrained; a capture cycle (test_mode
+  at 1, scan_en at 0) has not been timed.
 
 ## Using it
 
@@ -116,17 +130,30 @@ It runs the testbench, coverage and mutants through `signoff run --only
 lock,design,bench,coverage,mutants`, the proofs of the surviving mutants
 (`make mutant-proofs`, SBY with Yices), the flow through global placement
 with its checks, `signoff run --early` on the placed database, the floorplan
-check and the four-state reset check. From a clean clone of commit c081bd1
-with an empty HOME, `.ci/run` passed in 927 s.
+check and the four-state reset check. From a clean clone of commit ca8065c
+with an empty HOME, `.ci/run` passed in 823 s.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, writes the
 hand-off views, runs the whole sign-off and the project's own checks, and
-fails if either fails. From a clean checkout of commit 127dc32 it took
-2 h 21 min (`runs/signoff_127dc32.rst`), and 1 h 46 min from scan
-stitching on (`runs/signoff_26d8651.rst`). `make signoff SIGNOFF_ARGS=--record`
-also renews `runs/signoff.csv`, against which sign-off's `record` check holds
-later runs. Each stage reruns only when the content of its inputs changes,
-so after a change to one stage only that stage and the ones after it run.
+fails if either fails. From an empty build of commit 4477ac4 it took
+2 h 16 min to the views, with a second build beside it, then 46 min
+for sign-off and the own checks (`runs/signoff_4477ac4.rst`).
+`make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, against
+which sign-off's `record` check holds later runs. Each stage reruns only when
+the content of its inputs changes, so after a change to one stage only that
+stage and the ones after it run. The thread count is one of those inputs
+(4 up to detailed placement, 8 after): a make target run with another
+NUM_CORES rebuilds the flow.
+
+Records of the closure work use three more targets and a script, none of
+them part of `make signoff`:
+
+| Command | What it does |
+|---|---|
+| `make handoff` | the flow to GDS and the nine hand-off views in build/handoff |
+| `make views-readback` | reads the views back: LEF against GDS, database and floorplan; netlist and SPEF in plain OpenSTA against sign-off's slacks; Liberty models against flat timing |
+| `make pin-margins` | pins above 90% of their slew or capacitance limit, every corner, on sign-off's parasitics |
+| `$PYTHON_EXE scripts/compare_builds.py A B` | two build folders compared stage by stage through GDS and views |
 
 ## Layout of the repository
 
