@@ -25,8 +25,10 @@ export HOLD_MARGIN = 0.05
 # The ECO stage repairs on extracted parasitics, after which the whole block
 # is routed again; these margins cover the change of the routes. Hold ended
 # 3 ps under a margin of 0.05 ns at sign-off, on the endpoints that the ECO
-# had repaired to exactly that margin, so it gets twice that.
-export ECO_SETUP_MARGIN = 0.05
+# had repaired to exactly that margin, so it gets twice that. Setup keeps
+# +0.2 ns at sign-off as the block's own guard, so the ECO repairs to 0.25
+# ns with the port margin below.
+export ECO_SETUP_MARGIN = 0.15
 export ECO_HOLD_MARGIN = 0.10
 # Read by the ECO stage alone: more setup margin for the flow's port
 # budgets, which start about 0.1 ns early at the slow corner (see
@@ -94,24 +96,26 @@ gds: $(FLOW)/final.gds
 # Hand-off views
 # The final stage writes the netlist, the abstract and the SPEF. Each
 # Liberty view and each mode's constraints are written in a session of
-# their own, one corner loaded.
+# their own, one corner loaded. The constraints place each input and output
+# delay at the clock arrival of a reference register, which the SDC picks
+# in the corner that is loaded, so each corner has its own SDC: one written
+# at the slow corner alone read input hold at the fast corner 7 ps
+# optimistic.
 VIEWS = CORNER=$(1) MODE=$(2) VIEW=$(3) NUM_CORES=$(BACKEND_CORES) $(OPENROAD) flow/views.tcl \
     2>&1 | tee $(FLOW)/logs/views_$(1)_$(2)_$(3).log > /dev/null
 
-$(HANDOFF)/channelizer_slow.lib: $(FLOW)/final.odb flow/views.tcl
-	$(call VIEWS,slow,func,liberty)
-$(HANDOFF)/channelizer_fast.lib: $(FLOW)/final.odb flow/views.tcl
-	$(call VIEWS,fast,func,liberty)
-$(HANDOFF)/channelizer_func.sdc: $(FLOW)/final.odb flow/views.tcl $(wildcard constraints/*.sdc)
-	$(call VIEWS,slow,func,sdc)
-$(HANDOFF)/channelizer_shift.sdc: $(FLOW)/final.odb flow/views.tcl $(wildcard constraints/*.sdc)
-	$(call VIEWS,slow,shift,sdc)
+$(HANDOFF)/channelizer_%.lib: $(FLOW)/final.odb flow/views.tcl
+	$(call VIEWS,$*,func,liberty)
+$(HANDOFF)/channelizer_func_%.sdc: $(FLOW)/final.odb flow/views.tcl $(wildcard constraints/*.sdc)
+	$(call VIEWS,$*,func,sdc)
+$(HANDOFF)/channelizer_shift_%.sdc: $(FLOW)/final.odb flow/views.tcl $(wildcard constraints/*.sdc)
+	$(call VIEWS,$*,shift,sdc)
 
 $(HANDOFF)/channelizer.gds: $(FLOW)/final.gds
 	cp $< $@
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/channelizer,.gds .lef .v _slow.spef _fast.spef \
-    _slow.lib _fast.lib _func.sdc _shift.sdc)
+    _slow.lib _fast.lib _func_slow.sdc _func_fast.sdc _shift_slow.sdc _shift_fast.sdc)
 $(filter-out %.lib %.sdc %.gds,$(HANDOFF_VIEWS)): $(FLOW)/final.odb
 
 handoff: $(HANDOFF_VIEWS)

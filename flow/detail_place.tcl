@@ -7,20 +7,60 @@ load_stage
 # these registers up to 700 um from their pins, where the wire alone broke
 # the pin's 64 fF limit. Each such register is moved to just outside the
 # macro's halo, beside its pin, before legalizing.
+#
+# Global placement's repair had already buffered seven of these nets, so
+# their register lay behind one or two wire buffers and stayed 600 um away.
+# The ECO then put a buf_1 ahead of one such buf_4, and that read path
+# closed 0.115 ns from its limit. So the capture register is also found
+# behind a chain of buffers that each drive only the next: the buffers are
+# removed, the register is connected to the pin's net and moved like the
+# others. The long wire then lies after the register, in a full cycle.
+proc single_load {net} {
+    if {[llength [$net getBTerms]] != 0} { return "" }
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} { lappend loads $load }
+    }
+    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
 set moved 0
+set unbuffered 0
 set clearance [dbu [expr {$::env(MACRO_HALO) + 1.0}]]
 set core [[ord::get_db_block] getCoreArea]
 foreach {role macro} [find_macros] {
     set outline [$macro getBBox]
     foreach iterm [$macro getITerms] {
-        if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        set loads {}
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal]} { lappend loads $load }
+        set net [$iterm getNet]
+        if {![string match B_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+        set load [single_load $net]
+        set buffers {}
+        while {$load ne "" && [regexp {^sg13g2_buf_} [[[$load getInst] getMaster] getName]]} {
+            set buffer [$load getInst]
+            set output ""
+            foreach term [$buffer getITerms] {
+                if {[$term isOutputSignal]} { set output [$term getNet] }
+            }
+            if {$output eq "" || $output eq "NULL"} { set load ""; break }
+            lappend buffers $buffer
+            set load [single_load $output]
         }
-        if {[llength $loads] != 1} continue
-        set register [[lindex $loads 0] getInst]
+        if {$load eq ""} continue
+        set register [$load getInst]
         if {![[$register getMaster] isSequential]} continue
+        if {[llength $buffers] > 0} {
+            set inner {}
+            foreach buffer $buffers {
+                foreach term [$buffer getITerms] {
+                    if {[$term isOutputSignal]} { lappend inner [$term getNet] }
+                }
+            }
+            $load disconnect
+            foreach buffer $buffers { odb::dbInst_destroy $buffer }
+            foreach old $inner { odb::dbNet_destroy $old }
+            $load connect $net
+            incr unbuffered [llength $buffers]
+        }
         set pin [$iterm getBBox]
         set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$register getMaster] getWidth] / 2}]
         if {[$pin yMin] - [$outline yMin] < [$outline yMax] - [$pin yMax]} {
@@ -36,7 +76,7 @@ foreach {role macro} [find_macros] {
         incr moved
     }
 }
-puts "SRAM read capture: $moved registers moved beside their pins"
+puts "SRAM read capture: $moved registers moved beside their pins, $unbuffered wire buffers ahead of them removed"
 
 # SRAM write side
 # Placement's repair buffers a net at its branch point, so a write-data bit

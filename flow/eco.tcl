@@ -56,14 +56,6 @@ proc cell_states {block} {
     return $states
 }
 
-remove_fillers
-set before [cell_states $block]
-global_route -start_incremental
-repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_PORT_MARGIN)}] \
-    -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
 # SRAM pins
 # Sign-off found the last electrical misses at macro pins: a read pin whose
 # only load, a wire buffer, sat 260 um away (72 fF against 64), and a write
@@ -74,6 +66,15 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # the pin (the driver to the middle of its loads) when they lie farther than
 # MACRO_PIN_REACH from it. The wire moves to the other side of the cell,
 # where a buffer, or the cell that drove the moved one, drives it.
+#
+# On the read side the rule runs before repair, on the buffers that earlier
+# stages left. In 4477ac4 it ran after repair, and moved a buf_1 that
+# repair_design had put on a read net beside the pin: the buf_1 then drove
+# 250 um alone, and that read path lost 0.16 ns that nothing repaired. On
+# the write side it runs after the hold repair, for the delay cells that
+# the hold repair adds. Repair reads the moved cells' nets with their old
+# extracted wires either way; the complete reroute below gives them new
+# ones.
 proc centre {iterms} {
     set x 0
     set y 0
@@ -85,43 +86,59 @@ proc centre {iterms} {
     return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-set reach [dbu $::env(MACRO_PIN_REACH)]
-set moved_to_pins 0
-foreach {role macro} [find_macros] {
-    foreach iterm [$macro getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-        set others {}
-        foreach other [$net getITerms] {
-            if {$other ne $iterm} { lappend others $other }
-        }
-        if {[$iterm isOutputSignal]} {
-            if {[llength $others] != 1} continue
-            set cell [[lindex $others 0] getInst]
-            set kind {^sg13g2_buf}
-            set target [centre [list $iterm]]
-        } else {
-            set driver ""
-            set loads {}
-            foreach other $others {
-                if {[$other isOutputSignal]} { set driver $other } else { lappend loads $other }
+proc move_beside_pins {side} {
+    set reach [dbu $::env(MACRO_PIN_REACH)]
+    set moved 0
+    foreach {role macro} [find_macros] {
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+            set others {}
+            foreach other [$net getITerms] {
+                if {$other ne $iterm} { lappend others $other }
             }
-            if {$driver eq ""} continue
-            set cell [$driver getInst]
-            set kind {^sg13g2_(dlygate|buf_)}
-            set target [centre [concat [list $iterm] $loads]]
+            if {[$iterm isOutputSignal]} {
+                if {$side ne "read" || [llength $others] != 1} continue
+                set cell [[lindex $others 0] getInst]
+                set kind {^sg13g2_buf}
+                set target [centre [list $iterm]]
+            } else {
+                if {$side ne "write"} continue
+                set driver ""
+                set loads {}
+                foreach other $others {
+                    if {[$other isOutputSignal]} { set driver $other } else { lappend loads $other }
+                }
+                if {$driver eq ""} continue
+                set cell [$driver getInst]
+                set kind {^sg13g2_(dlygate|buf_)}
+                set target [centre [concat [list $iterm] $loads]]
+            }
+            if {![regexp $kind [[$cell getMaster] getName]]} continue
+            set box [$cell getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $target 0]) +
+                                abs(([$box yMin] + [$box yMax]) / 2 - [lindex $target 1])}]
+            if {$distance <= $reach} continue
+            $cell setLocation [expr {[lindex $target 0] - [[$cell getMaster] getWidth] / 2}] \
+                [expr {[lindex $target 1] - [[$cell getMaster] getHeight] / 2}]
+            incr moved
         }
-        if {![regexp $kind [[$cell getMaster] getName]]} continue
-        set box [$cell getBBox]
-        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $target 0]) +
-                            abs(([$box yMin] + [$box yMax]) / 2 - [lindex $target 1])}]
-        if {$distance <= $reach} continue
-        $cell setLocation [expr {[lindex $target 0] - [[$cell getMaster] getWidth] / 2}] \
-            [expr {[lindex $target 1] - [[$cell getMaster] getHeight] / 2}]
-        incr moved_to_pins
     }
+    return $moved
 }
+
+remove_fillers
+set before [cell_states $block]
+global_route -start_incremental
+set moved_to_pins [move_beside_pins read]
+repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_PORT_MARGIN)}] \
+    -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+incr moved_to_pins [move_beside_pins write]
 puts "ECO: $moved_to_pins cells moved beside macro pins"
+puts [format "ECO: after repair, new nets without wire: setup %.3f ns (slow), hold %.3f ns (fast)" \
+    [worst max slow] [worst min fast]]
 
 # Only new and resized cells move while legalizing
 set locked {}

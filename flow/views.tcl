@@ -33,5 +33,5 @@ if {$::env(VIEW) eq "liberty"} {
     write_timing_model -library_name channelizer_$corner -cell_name channelizer \
         $handoff/channelizer_$corner.lib
 } else {
-    write_sdc -no_timestamp $handoff/channelizer_$::env(MODE).sdc
+    write_sdc -no_timestamp $handoff/channelizer_$::env(MODE)_$corner.sdc
 }

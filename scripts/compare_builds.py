@@ -16,8 +16,8 @@ STAGES = ["flow/1_synth.v"] + [
         "10_detail_route_first_pass", "10_detail_route", "11_eco", "final")
 ] + ["flow/11_eco_slow.spef", "flow/11_eco_fast.spef", "flow/final.def", "flow/final.gds"] + [
     f"handoff/channelizer{suffix}" for suffix in (
-        ".v", ".lef", "_slow.spef", "_fast.spef", "_slow.lib", "_fast.lib", "_func.sdc",
-        "_shift.sdc", ".gds")
+        ".v", ".lef", "_slow.spef", "_fast.spef", "_slow.lib", "_fast.lib",
+        "_func_slow.sdc", "_func_fast.sdc", "_shift_slow.sdc", "_shift_fast.sdc", ".gds")
 ]
 
 # Lines that carry the time of writing

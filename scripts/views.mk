@@ -38,7 +38,7 @@ views-readback:
 	                     *) liberty="$(VIEWS_LIBERTY_fast)"; name=$(VIEWS_CORNER_fast);; esac; \
 	    log=$(VIEWS_OUT)/slacks_$${mode}_$$corner.log; \
 	    MODE=$$mode CORNER=$$name LIBERTY="$$liberty" NETLIST=$(VIEWS_HANDOFF)/channelizer.v \
-	    SPEF=$(VIEWS_HANDOFF)/channelizer_$$corner.spef SDC=$(VIEWS_HANDOFF)/channelizer_$$mode.sdc \
+	    SPEF=$(VIEWS_HANDOFF)/channelizer_$$corner.spef SDC=$(VIEWS_HANDOFF)/channelizer_$${mode}_$$corner.sdc \
 	    REPORT=$(VIEWS_REPORT) sta -no_init -no_splash -exit scripts/views/slacks.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(Read|Not compared|Parasitics|Slack|SLACKS)' $$log || true; \
 	    grep -qE '^(SLACKS PASS|SLACKS FAIL)' $$log || { echo "SLACKS FAIL $$mode $$name: the session stopped, see $$log"; status=1; }; \
@@ -49,7 +49,7 @@ views-readback:
 	  case $$corner in slow) liberty="$(VIEWS_LIBERTY_slow)";; *) liberty="$(VIEWS_LIBERTY_fast)";; esac; \
 	  $(VIEWS_PYTHON) scripts/views/models.py --model $(VIEWS_HANDOFF)/channelizer_$$corner.lib \
 	      --netlist $(VIEWS_HANDOFF)/channelizer.v --spef $(VIEWS_HANDOFF)/channelizer_$$corner.spef \
-	      --sdc $(VIEWS_HANDOFF)/channelizer_func.sdc --liberty $$liberty \
+	      --sdc $(VIEWS_HANDOFF)/channelizer_func_$$corner.sdc --liberty $$liberty \
 	      --specification doc/specification.rst --corner $$corner --out $(VIEWS_OUT) \
 	      > $(VIEWS_OUT)/models_$$corner.log 2>&1 || status=1; \
 	  cat $(VIEWS_OUT)/models_$$corner.log; \

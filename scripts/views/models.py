@@ -266,7 +266,7 @@ def arguments_given():
     parser.add_argument("--model", required=True, help="hand-off Liberty of the block")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
-    parser.add_argument("--sdc", required=True, help="hand-off SDC of mode func")
+    parser.add_argument("--sdc", required=True, help="hand-off SDC of mode func at this corner")
     parser.add_argument("--liberty", required=True, nargs="+", help="kit Liberty of the same corner")
     parser.add_argument("--specification", required=True, help="for the port budgets")
     parser.add_argument("--corner", required=True)
