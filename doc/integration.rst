@@ -3,7 +3,7 @@ Channelizer integration notes
 
 The channelizer is a flat hard block in IHP SG13G2 (level ``channelizer``), a
 rectangle of 2004.00 x 1334.34 um with its long side east-west. The outline
-was frozen with the RTL and is that of run signoff_4477ac4. The processor
+was frozen with the RTL and is that of run signoff_c34804c. The processor
 places eight copies, one per uplink beam. Each copy takes its samples from the
 adjacent digitizer on the north edge, gives its slots to the downlink
 synthesizer on the south edge, and sits on the pass-through bus from the
@@ -18,7 +18,7 @@ listed (west to east on the north and south edges, south to north on the west
 and east edges), and each is rounded to the 0.48 um (north, south) or 0.42 um
 (west, east) track grid. Each pin is a 0.2 x 0.8 um rectangle that touches the
 die edge. Coordinates count from the lower left corner of the die. The table
-describes the views of run signoff_4477ac4, and the LEF is the reference for
+describes the views of run signoff_c34804c, and the LEF is the reference for
 exact positions.
 
 .. list-table::
@@ -111,7 +111,7 @@ TopMetal2.
 The hop from bus_out of one copy to bus_in of the next is timed at the chip
 level. All copies must run on one fabric clock. The sample clock of each copy
 belongs to its digitizer and synthesizer and needs no relation to the others.
-From the Liberty views of run signoff_4477ac4, taking the worst bit on each
+From the Liberty views of run signoff_c34804c, taking the worst bit on each
 side:
 
 .. list-table::
@@ -121,14 +121,14 @@ side:
      - Slow corner (ns)
      - Fast corner (ns)
    * - clk_fabric to bus_out, 23 fF load
-     - 2.17 to 3.61
-     - 0.91 to 1.37
+     - 2.15 to 3.68
+     - 0.90 to 1.41
    * - bus_in setup to clk_fabric, largest
-     - 1.19
+     - 1.17
      - 0.39
    * - bus_in hold after clk_fabric, largest
-     - 0.44
-     - 0.23
+     - 0.51
+     - 0.25
 
 These figures are nominal. The block was signed off with a 5% OCV derate, but
 write_timing_model does not apply it, so the Liberty views carry none. The
@@ -136,7 +136,7 @@ chip must apply the same 5% derate to the block's arcs.
 
 With clk_fabric at the clock pins of both copies at the same time, a hop has
 about 5.2 ns of setup slack at the slow corner and about 0.6 ns of hold margin
-at the fast corner (clock to bus_out at 1 fF is at least 0.87 ns). Both
+at the fast corner (clock to bus_out at 1 fF is at least 0.86 ns). Both
 margins are nominal and come before the derate, the channel wire and the
 uncertainty of the chip. The fabric clock may therefore reach the east
 neighbour up to about 0.6 ns later than the west one, less the derate and the
@@ -188,14 +188,14 @@ Clocks and resets
 The two clocks are asynchronous to each other, and the chip may run them from
 unrelated sources. The only crossings are inside the block (the remap FIFO,
 its flush handshake and the reset copies), each bounded by set_max_delay of
-7.35 ns with the hold check removed, as written in channelizer_func.sdc. The
-Liberty views do not contain these paths. Where the chip times a copy flat
-from the netlist and SPEF, it must apply the same exceptions and
--reference_pin options to each instance, with the instance path put in front
-of each name. Note that a clock group between clk_sample and clk_fabric would
-remove the bound.
+7.35 ns with the hold check removed, as written in channelizer_func_slow.sdc
+and channelizer_func_fast.sdc. The Liberty views do not contain these paths.
+Where the chip times a copy flat from the netlist and SPEF, it must apply the
+same exceptions and -reference_pin options to each instance, with the
+instance path put in front of each name. Note that a clock group between
+clk_sample and clk_fabric would remove the bound.
 
-The clock arrives at the port registers as follows, in run signoff_4477ac4
+The clock arrives at the port registers as follows, in run signoff_c34804c
 (functional mode, extracted parasitics). The arrival is the mean over the port
 registers of the midpoint between early and late latency, counted from the
 clock pin, and the skew is the largest distance of a port register from that
@@ -212,37 +212,37 @@ mean.
    * - clk_sample
      - slow
      - 83
-     - 2.100
-     - 0.197
+     - 2.121
+     - 0.178
    * - clk_sample
      - typical
      - 83
-     - 1.341
-     - 0.119
+     - 1.352
+     - 0.120
    * - clk_sample
      - fast
      - 83
-     - 0.922
-     - 0.099
+     - 0.928
+     - 0.106
    * - clk_fabric
      - slow
      - 274
-     - 1.146
-     - 0.114
+     - 1.123
+     - 0.115
    * - clk_fabric
      - typical
      - 274
-     - 0.731
-     - 0.075
+     - 0.717
+     - 0.076
    * - clk_fabric
      - fast
      - 274
-     - 0.494
-     - 0.045
+     - 0.487
+     - 0.047
 
 The specification's limit for this skew is 500 ps in a block with macros. Over
 all registers, the project's clocks check of the same run found insertion
-delays of 1.79 to 2.24 ns for clk_sample and 1.02 to 1.22 ns for clk_fabric at
+delays of 1.80 to 2.26 ns for clk_sample and 0.99 to 1.19 ns for clk_fabric at
 the slow corner. That check extracts at nominal RC for both corners, so its
 figures at the slow corner are a little lower.
 
@@ -259,7 +259,7 @@ run, and both resets are held low together for at least eight clk_sample
 cycles (about 60 ns). They can then be released in either order. This is the
 sequence of the testbench and of the four-state reset check, which found no
 unknown control output in the 400 cycles after reset on the final netlist of
-run signoff_4477ac4. Both clocks must also keep running while either reset is
+run signoff_c34804c. Both clocks must also keep running while either reset is
 asserted, because the remap FIFO is emptied by a handshake that needs both.
 Either reset can be used alone, and "Channelizer interface", section "Resets",
 says what each one does.
@@ -271,7 +271,7 @@ The block has one supply, VDD at 1.2 V typical, and its ground, VSS. The
 macros' array supply (VDDARRAY) is tied to VDD inside the block. The supply
 pins are the block's TopMetal1 stripes, which run north-south over the whole
 height of the block. Each stripe is a pin shape, and VDD and VSS alternate
-every 38.835 um. In the views of run signoff_4477ac4:
+every 38.835 um. In the views of run signoff_c34804c:
 
 .. list-table::
    :header-rows: 1
@@ -307,10 +307,10 @@ at 0.021 ohm per square, 4 um wide, 26 stripes a net).
 The specification's static drop limit is 3% of 1.2 V, or 36 mV, on each rail,
 counted from the supply of the chip to any cell in the block. The drops of the
 chip and of the block add up. The drop inside the block, from its TopMetal1
-pins, was 1.07 mV (0.09%) on VDD and 1.61 mV (0.13%) on VSS in run
-signoff_4477ac4, with the activity of the workload run. The drop of the chip,
-up to and along the stripes of each copy, must therefore stay within 34.93 mV
-on VDD and 34.39 mV on VSS. Each copy draws 118.3 mW at the typical corner in
+pins, was 1.14 mV (0.09%) on VDD and 1.91 mV (0.16%) on VSS in run
+signoff_c34804c, with the activity of the workload run. The drop of the chip,
+up to and along the stripes of each copy, must therefore stay within 34.86 mV
+on VDD and 34.09 mV on VSS. Each copy draws 118.2 mW at the typical corner in
 the same workload run, or about 99 mA.
 
 TopMetal2 belongs to the chip, and the block uses nothing above TopMetal1.
@@ -331,14 +331,15 @@ reach into the area of each copy.
 The block's timing was signed off without fill capacitance, and its SPEF holds
 none. Fill in the area of the block adds coupling that this SPEF does not
 contain, so the chip must time the copies on parasitics extracted after fill.
-The margins of the block in run signoff_4477ac4 were +0.115 ns of setup slack
-(clk_sample, slow corner) and +0.063 ns of hold slack (fast corner).
+The margins of the block in run signoff_c34804c were +0.291 ns of setup slack
+at clk_sample and +1.868 ns at clk_fabric (slow corner), and +0.033 ns of hold
+slack (fast corner).
 
 The kit's density deck on the unfilled GDS measured the following. These are
-global figures over the block alone, from run drc_extra_4477ac4 on the GDS of
-run signoff_4477ac4.
+global figures over the block alone, from run drc_extra_c34804c on the GDS of
+run signoff_c34804c.
 
-.. list-table:: Density of the unfilled block, run drc_extra_4477ac4
+.. list-table:: Density of the unfilled block, run drc_extra_c34804c
    :header-rows: 1
 
    * - Layer
@@ -347,7 +348,7 @@ run signoff_4477ac4.
      - 800 x 800 um windows
      - Short of the minimum
    * - Activ
-     - 35.26%
+     - 35.25%
      - 35 to 55%
      - 25 to 65%
      - none
@@ -367,20 +368,20 @@ run signoff_4477ac4.
      - 25 to 75%
      - 20.58 points
    * - Metal3
-     - 17.93%
+     - 17.91%
      - 35 to 60%
      - 25 to 75%
-     - 17.07 points
+     - 17.09 points
    * - Metal4
-     - 12.16%
+     - 12.17%
      - 35 to 60%
      - 25 to 75%
-     - 22.84 points
+     - 22.83 points
    * - Metal5
-     - 13.22%
+     - 13.30%
      - 35 to 60%
      - 25 to 75%
-     - 21.78 points
+     - 21.70 points
    * - TopMetal1
      - 10.38%
      - 25 to 70%
@@ -425,7 +426,7 @@ macros are not tested through the chains.
 
 Chain n runs from scan_in[n] to scan_out[n], and both ports are on the north
 edge. Each chain stays in one clock domain. The chains are stitched by
-placement, so their lengths belong to a run. In run signoff_4477ac4 the
+placement, so their lengths belong to a run. In run signoff_c34804c the
 project's scan flush check shifted a pattern through each chain of the final
 netlist and saw it out after the length of its chain:
 
@@ -446,9 +447,10 @@ netlist and saw it out after the length of its chain:
      - 570
 
 That is 6,580 flip-flops in all. A shift through the longest chain takes 907
-cycles, or 36.3 us at 25 MHz. In channelizer_shift.sdc each scan port has
-10 ns of the 40 ns period outside the block. Of the test modes only shift is
-constrained, so a capture cycle (test_mode at 1, scan_en at 0) was not timed.
+cycles, or 36.3 us at 25 MHz. In channelizer_shift_slow.sdc and
+channelizer_shift_fast.sdc each scan port has 10 ns of the 40 ns period
+outside the block. Of the test modes only shift is constrained, so a capture
+cycle (test_mode at 1, scan_en at 0) was not timed.
 
 Hand-off views
 --------------
@@ -457,7 +459,7 @@ Hand-off views
 build/handoff. Each Liberty file is written in a session that has only its own
 corner loaded, and without the input driver and the output load of the SDC, so
 that neither is counted into the arcs. The views below are those of the
-release, from run signoff_4477ac4.
+release, from run signoff_c34804c.
 
 .. list-table::
    :header-rows: 1
@@ -471,52 +473,53 @@ release, from run signoff_4477ac4.
      - channelizer.gds
      - the full layout with the SRAM macros merged, without metal fill or
        seal ring
-     - 4477ac4
-     - signoff_4477ac4
+     - c34804c
+     - signoff_c34804c
    * - LEF
      - channelizer.lef
      - outline, pins, supply stripes, and obstructions on Metal1 to
        TopMetal1 over the whole outline, without antenna figures
-     - 4477ac4
-     - signoff_4477ac4
+     - c34804c
+     - signoff_c34804c
    * - Liberty
      - channelizer_slow.lib, channelizer_fast.lib
      - timing model of the block at the slow corner (1.08 V, 125 C) and at
        the fast corner (1.32 V, -40 C), functional mode, with the clock
        insertion delay, nominal (without the 5% derate)
-     - 4477ac4
-     - signoff_4477ac4
+     - c34804c
+     - signoff_c34804c
    * - netlist
      - channelizer.v
      - Verilog gate netlist with scan, without filler cells
-     - 4477ac4
-     - signoff_4477ac4
+     - c34804c
+     - signoff_c34804c
    * - SPEF
      - channelizer_slow.spef, channelizer_fast.spef
      - parasitics of the routed block without fill, for flat timing of the
        chip, with the capacitance scaled by 1.12 and 0.88 from the nominal
        extraction
-     - 4477ac4
-     - signoff_4477ac4
+     - c34804c
+     - signoff_c34804c
    * - SDC
-     - channelizer_func.sdc, channelizer_shift.sdc
-     - constraints for the two modes, written out with each port delay
-       referred to a register clock pin, and the crossing exceptions
-     - 4477ac4
-     - signoff_4477ac4
+     - channelizer_func_slow.sdc, channelizer_func_fast.sdc,
+       channelizer_shift_slow.sdc, channelizer_shift_fast.sdc
+     - constraints for the two modes at each corner, written out with each
+       port delay referred to a register clock pin, and the crossing
+       exceptions
+     - c34804c
+     - signoff_c34804c
 
-The SDC views were written in the slow corner's session, so each port delay
-refers to the register clock pin that is nearest the mean arrival at the slow
-corner. At the fast corner sign-off refers the delays to another register,
-and with the handed-off SDC a plain OpenSTA session read hold at scan_in[5]
-7 ps better than sign-off (run views_4477ac4). Hold at the block's inputs
-should therefore be read with 7 ps less margin at the fast corner.
+Each SDC view was written in a session with only its own corner loaded, so
+each port delay refers to the register that sign-off picks at that corner.
+The chip should therefore read each corner with its own SDC. A read-back of
+the c34804c views in a plain OpenSTA session (run views_c34804c) gave
+sign-off's setup and hold slacks exactly, in both modes at both corners.
 
 Sign-off state
 --------------
 
-The block passed sign-off (SIGNOFF PASS, 28 checks) at commit 4477ac4 in run
-signoff_4477ac4, a ``make signoff`` from an empty build, in modes func and
+The block passed sign-off (SIGNOFF PASS, 28 checks) at commit c34804c in run
+signoff_c34804c, a ``make signoff`` from an empty build, in modes func and
 shift at the slow, typical and fast corners. What is left open or unchecked,
-with the reason for each item, is listed in "Channelizer release 1.0",
+with the reason for each item, is listed in "Channelizer release 1.1",
 section "Open items".

@@ -436,7 +436,7 @@ arrival at those registers.
 The trees are built with leaf clusters of at most eight sinks and a buffer
 every 100 um along the trunk. In the routed block, with extracted
 parasitics, the clock arrives at the registers as follows (ns, midpoint of
-early and late, from the project's clocks check in the run signoff_4477ac4):
+early and late, from the project's clocks check in the run signoff_c34804c):
 
 .. list-table::
    :header-rows: 1
@@ -448,27 +448,27 @@ early and late, from the project's clocks check in the run signoff_4477ac4):
      - Skew, port registers
    * - clk_sample
      - slow
-     - 1.789 to 2.243
-     - 0.454
-     - 0.320
+     - 1.802 to 2.262
+     - 0.460
+     - 0.314
    * - clk_sample
      - fast
-     - 0.789 to 1.021
-     - 0.232
-     - 0.181
+     - 0.790 to 1.036
+     - 0.246
+     - 0.171
    * - clk_fabric
      - slow
-     - 1.016 to 1.221
-     - 0.205
-     - 0.139
+     - 0.994 to 1.191
+     - 0.197
+     - 0.141
    * - clk_fabric
      - fast
-     - 0.444 to 0.527
+     - 0.434 to 0.518
      - 0.083
-     - 0.064
+     - 0.067
 
-Every port register is within 0.20 ns of the mean arrival at the port
-registers of its clock (sign-off's figure in the same run, 0.197 ns for
+Every port register is within 0.18 ns of the mean arrival at the port
+registers of its clock (sign-off's figure in the same run, 0.178 ns for
 clk_sample at the slow corner), against the 500 ps that sign-off allows in a
 block with macros.
 
@@ -682,10 +682,12 @@ Each read data bit is therefore captured by a register beside its pin, with
 no logic in between. The macro's delay also grows with its load, so nothing
 else hangs on the read data. This holds for the history reads in the channel
 and for the queue reads in the band. After routing, with extracted
-parasitics, the worst read path in run signoff_4477ac4 (odd queue,
-B_DOUT[22]) keeps 0.115 ns, and it is also the block's worst setup path:
-14 read pins still drive a buffer first, because their capture register was
-not the pin's direct load when it was placed.
+parasitics, the worst read path in run signoff_c34804c keeps 0.92 ns (history
+macro 3), where run signoff_4477ac4 had kept 0.115 ns on the odd queue's
+B_DOUT[22]. In that run fourteen read pins drove one or two wire buffers that
+placement's repair had inserted before the capture registers were moved, and
+the ECO added a weaker buffer ahead of one of them. Detailed placement now
+removes such buffers and moves the register beside its pin in every case.
 Where a capture register ended up several buffers from its pin, the read
 data pin carries up to 0.09 pF against the macro's limit of 0.064 pF, so
 those registers must be placed against the pins.
@@ -758,11 +760,11 @@ cell or macro. The grid has three layers:
 
 VDDARRAY is tied to VDD. TopMetal2 carries nothing and is left to the chip.
 Metal5 is shared with signals in the band, where the bus and the north-south
-data path also need it. The measured drop comes from run signoff_4477ac4,
+data path also need it. The measured drop comes from run signoff_c34804c,
 with the workload run's activity and each TopMetal1 stripe held at the
 supply.
 
-.. list-table:: Static drop, run signoff_4477ac4
+.. list-table:: Static drop, run signoff_c34804c
    :header-rows: 1
 
    * - Rail
@@ -770,10 +772,10 @@ supply.
      - Measured (mV)
    * - VDD
      - 36
-     - 1.07 (0.09%)
+     - 1.14 (0.09%)
    * - VSS
      - 36
-     - 1.61 (0.13%)
+     - 1.91 (0.16%)
 
 Metal fill and density
 ~~~~~~~~~~~~~~~~~~~~~~

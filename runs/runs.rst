@@ -8,7 +8,7 @@ The record of each run is the file named in the first column.
 
 signoff.csv is generated: sign-off writes it on a run with ``--record``
 (``make signoff SIGNOFF_ARGS=--record``); the committed one comes from the run
-signoff_4477ac4.
+signoff_c34804c.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +245,52 @@ signoff_4477ac4.
      - 0 (extra), density fails
      - 960,449
 
+   * - signoff_c34804c
+     - c34804c
+     - make signoff from an empty build: SIGNOFF PASS, own checks pass
+     - +0.291
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 960,206
+
+   * - repeat_c34804c
+     - c34804c
+     - second build from empty to the views: 28 of 29 files equal, global route differs in the pin-access numbering of 12 diodes
+     - +0.291
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 960,206
+
+   * - views_c34804c
+     - c34804c
+     - views read back with an SDC per mode and corner: layout, slacks and models pass
+     - +0.291
+     - 0
+     - +0.033
+     - n/a
+     - n/a
+     - 960,206
+
+   * - release_c34804c
+     - c34804c
+     - working area: signoff run with lock, goals and record, and signoff run --release
+     - +0.291
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 960,206
+
+   * - drc_extra_c34804c
+     - c34804c
+     - DRC with the kit's extra rules and density on the release GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (extra), density fails
+     - 960,206

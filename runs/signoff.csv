@@ -2,17 +2,17 @@ name,figure,value
 channelizer,bench_bus_cycles,2
 channelizer,bench_cycles_per_frame,32
 channelizer,bench_latency_cycles,50
-channelizer,cell_area_um2,960449
+channelizer,cell_area_um2,960206
 channelizer,core_area_um2,2.62345e+06
 channelizer,die_area_um2,2.67402e+06
 channelizer,excepted_endpoints,6408
 channelizer,exceptions,8
-channelizer,hold_slack_ns,0.063316
+channelizer,hold_slack_ns,0.033267
 channelizer,latency_spread_cycles,0
 channelizer,max_delays_ns,7.35
 channelizer,period_ns,7.35
-channelizer,power_mw,118.279
-channelizer,setup_slack_ns,0.114626
+channelizer,power_mw,118.242
+channelizer,setup_slack_ns,0.290525
 channelizer,synth_cells,91435
 channelizer,timed_endpoints,32974
-channelizer,wire_length_um,2.53429e+06
+channelizer,wire_length_um,2.54195e+06
