@@ -146,10 +146,42 @@ pin, so stitching by location made it the head of chain 5. The ECO's hold
 repair stopped on this endpoint at +0.078 ns in its own view (RSZ-0064,
 short of its 0.10 ns margin), and after the complete reroute it read
 +0.033 ns. The flow's own session with both corners and extracted parasitics
-gives +0.034 ns on the final database, so the loss lies between the ECO's
-estimate before routing and the routed result, not in the constraints. We
-did not find why repair could not add delay on this input path, which has
-0.97 ns of setup slack. It is listed as open.
+gives +0.034 ns on the final database. We ran the ECO stage again up to its
+legalization and compared the path there with sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fast corner, hold (ns)
+     - ECO before the reroute
+     - Sign-off
+   * - reference register's clock (input delay)
+     - 0.895
+     - 0.881
+   * - input buffer, load
+     - 0.149, 95 fF
+     - 0.136, 82 fF
+   * - wire to the scan input
+     - 0.031
+     - 0.026
+   * - data arrival
+     - 1.076
+     - 1.044
+   * - required (clock, uncertainty, hold)
+     - 0.998
+     - 1.011
+   * - slack
+     - +0.078
+     - +0.033
+
+The reroute gave the input buffer's net 13 fF less, which took 18 ps off the
+path, and the ECO's session, with both corners loaded, refers the input delay
+to another register, which arrives 14 ps later at the fast corner than the
+one that sign-off picks there. The required time rose by 13 ps as well: the
+capture clock arrives 6 ps later after the reroute, and the faster slew at
+the scan input asks 6 ps more hold. We did not find why repair added no delay on
+this path, which has 0.85 ns of setup slack at the slow corner. It is listed
+as open.
 
 Own checks on the final database and netlist:
 
