@@ -130,8 +130,8 @@ It runs the testbench, coverage and mutants through `signoff run --only
 lock,design,bench,coverage,mutants`, the proofs of the surviving mutants
 (`make mutant-proofs`, SBY with Yices), the flow through global placement
 with its checks, `signoff run --early` on the placed database, the floorplan
-check and the four-state reset check. From a clean clone of commit ca8065c
-with an empty HOME, `.ci/run` passed in 823 s.
+check and the four-state reset check. From a clean clone of commit 58813e9
+with an empty HOME, `.ci/run` passed in 684 s.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, writes the
 hand-off views, runs the whole sign-off and the project's own checks, and
