@@ -220,7 +220,10 @@ Hold margin
   on this input path, which has 0.97 ns of setup slack, was not found. The
   estimates before routing also use one wire RC for both corners, which is
   the likely reason the first route loses about 0.1 ns of hold at the fast
-  corner; a per-corner estimate was not tried.
+  corner; a per-corner estimate was not tried. In a trial of the ECO stage,
+  a delay cell at each register input that the hold repair leaves under its
+  margin raised hold to +0.089 ns with setup unchanged (run
+  hold_trial_c34804c). It is not in this release.
 
 Repeatable global route
   The global-route stage numbers the pin access of the antenna diodes that

@@ -294,3 +294,13 @@ signoff_c34804c.
      - n/a
      - 0 (extra), density fails
      - 960,206
+
+   * - hold_trial_c34804c (trial)
+     - c34804c
+     - ECO with a delay cell at register inputs that hold repair left under its margin, on the c34804c route: not in the flow
+     - +0.297
+     - 0
+     - +0.089
+     - n/a
+     - 0
+     - n/a

@@ -80,7 +80,10 @@ against the measured results, with the run that gave each figure.
   found (`runs/signoff_c34804c.rst`). The estimates before routing use one
   wire RC for both corners, which is the likely reason the first route loses
   about 0.1 ns of hold at the fast corner; a per-corner estimate was not
-  tried.
+  tried. In a trial of the ECO stage, a delay cell at each register input
+  that the hold repair leaves under its margin raised hold to +0.089 ns
+  with setup unchanged (`runs/hold_trial_c34804c.rst`). It is not in the
+  flow, since it would change the released build.
 - Two builds differ in the global-route database: the router numbers the pin
   access of the antenna diodes that the stage inserts in the order its
   threads finish. Nothing later reads it, and every later database, the GDS
