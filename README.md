@@ -91,6 +91,9 @@ against the measured results, with the run that gave each figure.
   differed and two runs with one thread for that step were equal. That fix
   is not in the flow, since it would change the released build
   (`runs/repeat_c34804c.rst`).
+- The comment above the read-capture step in flow/detail_place.tcl says
+  that seven read nets had wire buffers; there were fourteen. It is left as
+  built, so that the script matches the released build.
 - The Liberty models are nominal: write_timing_model does not apply the 5%
   derate. They lie within 4.3% of the port budgets of flat timing
   (`runs/views_c34804c.rst`).
