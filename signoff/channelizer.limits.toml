@@ -30,10 +30,10 @@ modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.3]
 
-# Scan shift mode, both clocks at 25 MHz
+# Scan test, shift and capture, both clocks at 25 MHz
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
 
@@ -65,10 +65,10 @@ output_ns = [0.0, 3.3]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Every port in scan shift
+# Every port in scan shift and capture
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
