@@ -32,7 +32,7 @@ views-readback:
 	    --floorplan flow/floorplan.tcl --integration doc/integration.rst --layers $(VIEWS_LAYERS) \
 	    > $(VIEWS_OUT)/layout.log 2>&1 || status=1; \
 	cat $(VIEWS_OUT)/layout.log; \
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  for corner in slow fast; do \
 	    case $$corner in slow) liberty="$(VIEWS_LIBERTY_slow)"; name=$(VIEWS_CORNER_slow);; \
 	                     *) liberty="$(VIEWS_LIBERTY_fast)"; name=$(VIEWS_CORNER_fast);; esac; \

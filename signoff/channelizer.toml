@@ -15,10 +15,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [power]
 workload = "test=workload"
 
-# Scan chains are stitched by location after placement (07_scan_chains), so
+# Scan chains are stitched by location after placement (08_scan_chains), so
 # the RTL has the ports with scan_out tied low and the layout has the chains.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -32,6 +36,12 @@ scheme = "reset"
 from = ["rst_sample_n", "rst_fabric_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through each domain's reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_sample_n", "rst_fabric_n"]
+modes = ["capture"]
+reason = "test_mode passes each reset port straight to the reset pins of its own domain, and the tester drives it in step with that clock, so capture times its recovery and removal"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -284,7 +284,7 @@ def main(arguments):
     print(f"Read: {arguments.specification} (Port budgets)")
     print("Not compared: scan_in, scan_out, the resets, scan_en and test_mode, pin capacitance, "
           "output transition, rise and fall apart (the worse is taken), the tables away from the SDC's load, "
-          "mode shift, the typical corner")
+          "modes shift and capture, the typical corner")
 
     budgets = read_budgets(arguments.specification)
     sdc_text = pathlib.Path(arguments.sdc).read_text()
