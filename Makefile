@@ -29,7 +29,7 @@ RTL_INCLUDES ?= $(call json_list,inc)
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 SIGNOFF_CONFIG := signoff/channelizer.toml
 
-.PHONY: all synth floorplan scan_replace power_grid clock_gates global_place detail_place place
+.PHONY: all synth floorplan scan_replace power_grid clock_gates spares global_place detail_place place
 .PHONY: ci-place check-floorplan images early early-inputs clean-flow FORCE ci mutant-proofs
 
 all: place
@@ -47,7 +47,7 @@ endef
 
 KIT_VIEWS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
              $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
-FLOW_SCRIPTS := flow/common.tcl $(wildcard constraints/*.sdc)
+FLOW_SCRIPTS := flow/common.tcl constraints/flow.sdc constraints/func.sdc constraints/crossings.sdc
 
 # Our stages depend on these settings of flow/config.mk, not on its text
 STAGE_SETTINGS := SRAM_NAME ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES SDC_FILE \
@@ -102,32 +102,33 @@ $(eval $(call stage,01_floorplan,1_synth.v,floorplan))
 $(eval $(call stage,02_scan_replace,01_floorplan.odb,scan_replace))
 $(eval $(call stage,03_power_grid,02_scan_replace.odb,power_grid))
 $(eval $(call stage,04_clock_gates,03_power_grid.odb,clock_gates))
-$(eval $(call stage,05_global_place,04_clock_gates.odb,global_place))
-$(eval $(call stage,06_detail_place,05_global_place.odb,detail_place))
+$(eval $(call stage,05_spares,04_clock_gates.odb,spares,$(SPARE_SETTINGS)))
+$(eval $(call stage,06_global_place,05_spares.odb,global_place))
+$(eval $(call stage,07_detail_place,06_global_place.odb,detail_place))
 
 place: detail_place
 
 # Checks
 # The placed design against the floorplan and scan targets
-CHECK_DATABASE ?= $(FLOW)/06_detail_place.odb
+CHECK_DATABASE ?= $(FLOW)/07_detail_place.odb
 check-floorplan: $(CHECK_DATABASE)
 	DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/logs/check_floorplan.log
 
 # CI: the flow through global placement, failing on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or a loose supply pin.
-ci-place: $(FLOW)/05_global_place.odb
+ci-place: $(FLOW)/06_global_place.odb
 	STAGE=check INPUT=$< $(OPENROAD) flow/check_placed.tcl 2>&1 | tee $(FLOW)/logs/check_placed.log
 	DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/logs/check_floorplan.log
 
 # Pictures of the placed design
-images: $(FLOW)/06_detail_place.odb
+images: $(FLOW)/07_detail_place.odb
 	DATABASE=$< QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/save_images.tcl 2>&1 | tee $(FLOW)/logs/images.log
 
 # What 'signoff run --early' reads: the placed database and the netlist
-early-inputs: $(FLOW)/05_global_place.odb $(FLOW)/1_synth.v
+early-inputs: $(FLOW)/06_global_place.odb $(FLOW)/1_synth.v
 
 early: early-inputs
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/05_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/06_global_place.odb
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -149,7 +150,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 	$(MAKE) --no-print-directory mutant-proofs
 	$(MAKE) --no-print-directory ci-place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/05_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/06_global_place.odb
 	scripts/reset_xcheck.sh $(FLOW)/1_synth.v
 
 # Formal proofs that the mutants surviving the testbench are equivalent

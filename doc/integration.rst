@@ -423,6 +423,11 @@ macros are not tested through the chains.
      - 1
      - 1
      - both 25 MHz
+   * - capture
+     - 0
+     - 1
+     - held high, or changed as inputs of their own clock
+     - both 25 MHz, one of them pulsed in each capture cycle
 
 Chain n runs from scan_in[n] to scan_out[n], and both ports are on the north
 edge. Each chain stays in one clock domain. The chains are stitched by
@@ -449,8 +454,105 @@ netlist and saw it out after the length of its chain:
 That is 6,580 flip-flops in all. A shift through the longest chain takes 907
 cycles, or 36.3 us at 25 MHz. In channelizer_shift_slow.sdc and
 channelizer_shift_fast.sdc each scan port has 10 ns of the 40 ns period
-outside the block. Of the test modes only shift is constrained, so a capture
-cycle (test_mode at 1, scan_en at 0) was not timed.
+outside the block.
+
+A capture cycle runs with scan_en at 0 and test_mode at 1, both clocks at 25
+MHz, and is constrained in channelizer_capture_slow.sdc and
+channelizer_capture_fast.sdc with the same 10 ns at every port. The
+flip-flops take their functional inputs, each clock gate follows its own
+enable, and the macros are enabled, so they read and write. A pattern that
+captures read data from a macro must have written that word earlier in the
+same test, or treat the read data as unknown.
+
+The chip's ATPG must keep two rules in capture, because the block's capture
+constraints rely on them.
+
+The first concerns the crossings (the remap FIFO and its flush handshake).
+They keep their functional bound of 7.35 ns in capture but have no hold
+check, so a value launched in one domain and captured in the other in the same
+cycle can be wrong. A capture cycle should therefore pulse only one of
+clk_sample and clk_fabric. A pattern that pulses both must treat as unknown
+whatever the first stages of the FIFO's synchronizers (the registers
+stage_first in u_remap_crossing) and the FIFO's output register
+(u_remap_crossing.remap_payload) capture in that cycle.
+
+The second concerns the resets. test_mode passes rst_sample_n and
+rst_fabric_n straight to every flip-flop of their domain, and in capture their
+recovery and removal are timed against that domain's clock alone, with the
+same input budget as the other ports. A pattern may therefore change
+rst_sample_n only in step with clk_sample and rst_fabric_n only in step with
+clk_fabric, and both stay high through every shift.
+
+Spare cells
+-----------
+
+The base layers carry 64 islands of spare cells for a fix after the chip's
+floorplan freeze that changes metal only. The islands lie on a grid of ten
+columns by seven rows over the core, about 199 um apart east-west and 188 um
+north-south, moved off the macros and their halos. Those of the two history
+stacks sit in the interface channel between their macros. No row point lies
+more than 136 um from an island.
+
+.. list-table:: Spare cells of the block
+   :header-rows: 1
+
+   * - Cell
+     - In each island
+     - In the block
+   * - sg13g2_inv_2
+     - 2
+     - 128
+   * - sg13g2_nand2_2
+     - 2
+     - 128
+   * - sg13g2_nor2_2
+     - 2
+     - 128
+   * - sg13g2_a21oi_2
+     - 1
+     - 64
+   * - sg13g2_o21ai_1
+     - 1
+     - 64
+   * - sg13g2_mux2_2
+     - 1
+     - 64
+   * - sg13g2_xor2_1
+     - 1
+     - 64
+   * - sg13g2_buf_4
+     - 1
+     - 64
+   * - sg13g2_dlygate4sd3_1
+     - 1
+     - 64
+   * - sg13g2_sdfrbp_1
+     - 1
+     - 64
+   * - sg13g2_tielo
+     - 4
+     - 256
+   * - sg13g2_tiehi
+     - 1
+     - 64
+
+An island is named spare_cCC_rRR after its grid column and row, and its cells
+spare_cCC_rRR_KIND (for example spare_c04_r02_nand2_a). channelizer_spares.txt
+in the hand-off lists every spare with its cell, place and orientation. Every
+input of a spare is tied to a tie cell of its own island (nets
+spare_cCC_rRR_low0 to _low3 and spare_cCC_rRR_high), and every output is open.
+The flip-flop is clocked by clk_sample from the tree, held out of reset
+(RESET_B on the tie-high net), and its D, SCD and SCE are tied low. It is on
+no scan chain.
+
+A metal-only fix that uses a spare disconnects the inputs that it needs from
+the tie net, connects them and the output to the nets of the fix, and routes
+only the changed nets. For a register the clock is already there, so only D
+and Q change, and a register in the clk_fabric domain moves its CLK pin to the
+nearest clk_fabric leaf. The
+spares are FIRM and dont_touch in the database (the flip-flop is not
+dont_touch, because the tree builder refuses such a sink), so an ECO run in
+OpenROAD leaves them in place.
 
 Hand-off views
 --------------

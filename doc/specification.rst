@@ -475,11 +475,27 @@ block with macros.
 Scan
 ----
 
-The block has two modes. In ``func`` scan_en and test_mode are 0, and every
+The block has three modes. In ``func`` scan_en and test_mode are 0, and every
 flip-flop works as a plain register, although each is a scan flip-flop
 (sg13g2_sdfrbpq). In ``shift`` both clocks run at 25 MHz, scan_en and test_mode
 are 1, the reset synchronizers pass the reset ports straight through, every
 clock gate is open and the macros are disabled.
+
+In ``capture`` both clocks again run at 25 MHz, with scan_en at 0 and
+test_mode at 1. The flip-flops take their functional inputs. The clock gates
+take their test enable from scan_en, so in capture each gate follows its own
+enable as in ``func``, and the macros' memory enables follow the logic, so the
+SRAMs read and write. What capture adds to the other two modes is the reset
+bypass under functional clocking. rst_sample_n and rst_fabric_n reach the
+reset pin of every flip-flop in their domain, where in ``func`` they reach
+only the two reset_sync stages. We therefore give each reset port the same
+input budget as the other ports (0 to 10 ns against its own clock) and time
+recovery and removal at every flip-flop, together with the paths on which the
+reset is used as data, for example into the clock gates' enables. The
+crossings keep their ``func`` treatment (set_max_delay of 7.35 ns and no hold
+check). This rests on a rule for the chip's patterns, which never launch in
+one domain and capture in the other in the same cycle ("Channelizer
+integration notes", section "Test").
 
 There are eight chains, stitched by location so that each chain collects
 neighbouring flip-flops. Chains 0 to 5 are on clk_sample and chains 6 and 7 on
@@ -776,6 +792,81 @@ supply.
    * - VSS
      - 36
      - 1.91 (0.16%)
+
+Spare cells
+~~~~~~~~~~~
+
+After the processor's floorplan freeze only the metal layers of the block
+can still change, so the base layers carry spare cells for a metal-only fix.
+They are placed in islands before global placement, so that the logic is
+placed around them, and they stay where they are through every later stage.
+
+Each island holds the thirteen cells below, with four tie-low cells and one
+tie-high cell for their inputs. The mix covers the usual fixes: an inverted
+or missing term, a select, a parity bit, a weak driver, a hold miss and a
+missing register.
+
+.. list-table:: One island
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - sg13g2_inv_2
+     - 2
+     - inversion
+   * - sg13g2_nand2_2, sg13g2_nor2_2
+     - 2 each
+     - a missing or extra term
+   * - sg13g2_a21oi_2, sg13g2_o21ai_1
+     - 1 each
+     - an and-or or or-and term with inversion
+   * - sg13g2_mux2_2
+     - 1
+     - a select
+   * - sg13g2_xor2_1
+     - 1
+     - parity or a conditional inversion
+   * - sg13g2_buf_4
+     - 1
+     - a stronger driver on a long net
+   * - sg13g2_dlygate4sd3_1
+     - 1
+     - a hold delay
+   * - sg13g2_sdfrbp_1
+     - 1
+     - a register, with Q and Q_N
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 4 and 1
+     - inputs held, eight at most on each
+
+The islands sit on a grid over the core, ten columns by seven rows, so about
+199 um apart east-west and 188 um north-south. A grid point that falls on a
+macro or its halo moves to the nearest side of the keep-out, far enough for
+a whole island. The points of a history stack then meet in the interface
+channel, where each pair becomes one island at the channel's centre, because
+the read capture registers there need spares as much as the band does. The
+positions are derived in the stage from the core and the macros' placement
+blockages. There are 64 islands, 1,152 cells and 16,141 um2, about 2% of the
+standard-cell area at the floorplan and about 1.7% of the routed one. No
+point of the rows lies more than 136 um from an island, so every register
+has one within about 150 um.
+
+Every input of a spare is tied, outputs are left open, and every spare is
+placed with status FIRM and marked dont_touch, except the flip-flop. The
+tree builder stops on a dont_touch clock sink (ODB-0370), so the flip-flop is
+left free, and nothing else selects it: it has no timing path, and repair
+does not size a register. Resizing, buffering and the removal of unloaded
+buffers then leave the spares alone (remove_buffers only runs at the
+floorplan, before they exist, and dont_touch protects them from it as well).
+The spare flip-flop is clocked by clk_sample and held out of reset, with D,
+SCD and SCE tied low. We chose a clocked register over one with its clock
+tied off for two reasons. An unclocked register fails the timing checks as
+unconstrained, and a fix that uses the spare then needs only its D and Q
+reconnected, not a new branch of the clock tree. The cost is 64 more sinks on
+the clk_sample tree. A fix in the clk_fabric domain connects the clock pin to
+the nearest clk_fabric leaf instead. The spare flip-flops join no scan
+chain; the stitching stage and the scan flush check leave them out by name.
 
 Metal fill and density
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -7,7 +7,7 @@ export HANDOFF_DIR := $(CURDIR)/$(HANDOFF)
 # These stages run on more threads than the ones before them
 BACKEND_CORES := 8
 
-# Clock tree (08_clock_tree)
+# Clock tree (09_clock_tree)
 # The kit's fanout limit of 8 binds the tree as well
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
@@ -39,29 +39,29 @@ export ECO_CAP_MARGIN = 20
 export ECO_SLEW_MARGIN = 20
 ECO_SETTINGS := ECO_PORT_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN
 
-# Global route (09_global_route)
+# Global route (10_global_route)
 # Share of each layer's tracks withheld from the global router
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
-# Detailed route and ECO (10_detail_route, 11_eco)
+# Detailed route and ECO (11_detail_route, 12_eco)
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DETAILED_ROUTE_END_ITERATION = 64
-export ROUTED_STAGE = 10_detail_route
+export ROUTED_STAGE = 11_detail_route
 
 # Our stages read these settings too
 STAGE_SETTINGS += BACKEND_CORES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_CELL CLOCK_SINK_REACH \
     SETUP_MARGIN HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTING_LAYER_ADJUSTMENTS FILL_CELLS DETAILED_ROUTE_END_ITERATION
 FLOW_SCRIPTS += flow/parasitics.tcl flow/routing.tcl
 
-$(eval $(call stage,07_scan_chains,06_detail_place.odb,scan_chains))
-$(eval $(call stage,08_clock_tree,07_scan_chains.odb,clock_tree))
-$(eval $(call stage,09_global_route,08_clock_tree.odb,global_route))
-$(eval $(call stage,10_detail_route,09_global_route.odb,detail_route))
-$(eval $(call stage,11_eco,10_detail_route.odb,eco,$(ECO_SETTINGS)))
-$(eval $(call stage,final,11_eco.odb,final))
+$(eval $(call stage,08_scan_chains,07_detail_place.odb,scan_chains))
+$(eval $(call stage,09_clock_tree,08_scan_chains.odb,clock_tree))
+$(eval $(call stage,10_global_route,09_clock_tree.odb,global_route))
+$(eval $(call stage,11_detail_route,10_global_route.odb,detail_route))
+$(eval $(call stage,12_eco,11_detail_route.odb,eco,$(ECO_SETTINGS)))
+$(eval $(call stage,final,12_eco.odb,final))
 
-BACKEND_DATABASES := $(addprefix $(FLOW)/,07_scan_chains.odb 08_clock_tree.odb 09_global_route.odb \
-    10_detail_route.odb 11_eco.odb final.odb)
+BACKEND_DATABASES := $(addprefix $(FLOW)/,08_scan_chains.odb 09_clock_tree.odb 10_global_route.odb \
+    11_detail_route.odb 12_eco.odb final.odb)
 $(BACKEND_DATABASES): private NUM_CORES := $(BACKEND_CORES)
 
 .PHONY: scan_chains clock_tree global_route detail_route eco final route gds handoff signoff
@@ -94,7 +94,8 @@ $(FLOW)/final.gds: $(FLOW)/final.odb $(KLAYOUT_TECH) $(GDS_INPUTS)
 gds: $(FLOW)/final.gds
 
 # Hand-off views
-# The final stage writes the netlist, the abstract and the SPEF. Each
+# The final stage writes the netlist, the abstract, the SPEF and the list of
+# spare cells. Each
 # Liberty view and each mode's constraints are written in a session of
 # their own, one corner loaded. The constraints place each input and output
 # delay at the clock arrival of a reference register, which the SDC picks
@@ -110,12 +111,15 @@ $(HANDOFF)/channelizer_func_%.sdc: $(FLOW)/final.odb flow/views.tcl $(wildcard c
 	$(call VIEWS,$*,func,sdc)
 $(HANDOFF)/channelizer_shift_%.sdc: $(FLOW)/final.odb flow/views.tcl $(wildcard constraints/*.sdc)
 	$(call VIEWS,$*,shift,sdc)
+$(HANDOFF)/channelizer_capture_%.sdc: $(FLOW)/final.odb flow/views.tcl $(wildcard constraints/*.sdc)
+	$(call VIEWS,$*,capture,sdc)
 
 $(HANDOFF)/channelizer.gds: $(FLOW)/final.gds
 	cp $< $@
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/channelizer,.gds .lef .v _slow.spef _fast.spef \
-    _slow.lib _fast.lib _func_slow.sdc _func_fast.sdc _shift_slow.sdc _shift_fast.sdc)
+    _slow.lib _fast.lib _func_slow.sdc _func_fast.sdc _shift_slow.sdc _shift_fast.sdc \
+    _capture_slow.sdc _capture_fast.sdc _spares.txt)
 $(filter-out %.lib %.sdc %.gds,$(HANDOFF_VIEWS)): $(FLOW)/final.odb
 
 handoff: $(HANDOFF_VIEWS)

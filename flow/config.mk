@@ -99,7 +99,14 @@ export GRID_TOP_PITCH = 75.6
 export GRID_STRAP_WIDTH = 3.0
 export GRID_STRAP_PITCH = 15.0
 
-# Placement (05_global_place, 06_detail_place)
+# Spare cells (05_spares)
+# Islands of spare gates on a grid of this pitch (um) over the core, so
+# that no point of the rows lies farther than SPARE_REACH (um) from one
+export SPARE_PITCH = 200
+export SPARE_REACH = 150
+SPARE_SETTINGS := SPARE_PITCH SPARE_REACH
+
+# Placement (06_global_place, 07_detail_place)
 # The fanout limit of 8 is the kit Liberty's default_max_fanout. The SDC
 # states it again (set_max_fanout), so that repair_design holds every net,
 # scan_en and the resets included, to the figure that sign-off checks.

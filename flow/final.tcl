@@ -20,6 +20,23 @@ extract_corners $handoff/channelizer
 # Abstract
 write_abstract_lef -bloat_occupied_layers $handoff/channelizer.lef
 
+# Spare cells for a metal-only fix, with their places in the block's
+# coordinates (um, lower left of the cell)
+set spares [open $handoff/channelizer_spares.txt w]
+puts $spares [format "%-28s %-22s %10s %10s %6s" instance cell x y orient]
+set block [ord::get_db_block]
+set names {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { lappend names [$inst getName] }
+}
+foreach name [lsort $names] {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    puts $spares [format "%-28s %-22s %10.2f %10.2f %6s" [$inst getName] [[$inst getMaster] getName] \
+        [um $x] [um $y] [$inst getOrient]]
+}
+close $spares
+
 # Final figures
 report_setup
 report_worst_slack -min

@@ -14,7 +14,9 @@ proc clock_sinks {port} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[$inst findITerm SCD] ne "NULL"} {
+            if {[string match spare_* [$inst getName]]} {
+                continue
+            } elseif {[$inst findITerm SCD] ne "NULL"} {
                 lappend sinks $inst
             } elseif {![[$inst getMaster] isBlock]} {
                 foreach output [$inst getITerms] {
@@ -36,9 +38,11 @@ foreach {clock chains} $domains {
     set registers($clock) [lmap name $names { $block findInst $name }]
     incr stitched [llength $registers($clock)]
 }
+# Spare flip-flops are clocked but join no chain: their scan pins stay tied
+# for a metal-only fix.
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+    if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 if {$stitched != $scan_flops} {
     error "scan: [expr {$scan_flops - $stitched}] of $scan_flops scan flip-flops reached by neither clock"

@@ -26,24 +26,32 @@ puts [format "Die %.2f x %.2f um, %.3f:1" [um [$die dx]] [um [$die dy]] $ratio]
 if {abs($ratio - 1.5) > 0.01} { fault [format "die is %.3f:1, not 1.5:1 east-west" $ratio] }
 
 # Utilization
-# Cells that the resizer or the tree builder added are left out of the
-# starting figure; their share shows in the total.
+# Cells that the resizer or the tree builder added, and the spare cells,
+# are left out of the starting figure; their share shows in the others.
 set added {^(split|rebuffer|wire|max_length|max_cap|load_slew|input|output|place|hold|fanout|clkbuf|clkload|delay)[0-9_]}
 set start_area 0.0
+set spare_area 0.0
+set cell_area 0.0
 set total_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isFiller] || [$master getType] eq "CORE_ANTENNACELL"} continue
     set total_area [expr {$total_area + $area}]
-    if {![regexp $added [$inst getName]]} {
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    } elseif {![regexp $added [$inst getName]]} {
         set start_area [expr {$start_area + $area}]
     }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set start [expr {100 * $start_area / $core_area}]
+set with_spares [expr {100 * ($start_area + $spare_area) / $core_area}]
 set total [expr {100 * $total_area / $core_area}]
-puts [format "Utilization %.1f%% from the netlist, %.1f%% with added cells" $start $total]
+puts [format "Utilization %.1f%% from the netlist, %.1f%% with the spares, %.1f%% with added cells" $start $with_spares $total]
 if {abs($start - $::env(CORE_UTILIZATION)) > 1.5} {
     fault [format "starting utilization %.1f%% is not near %s%%" $start $::env(CORE_UTILIZATION)]
 }
@@ -216,10 +224,12 @@ foreach net [$block getNets] {
 # Scan
 # Every flip-flop is a scan flip-flop. Once stitched, chains 0 to 5 run on
 # clk_sample and 6 and 7 on clk_fabric, each from scan_in[k] to scan_out[k].
+# The spare flip-flops are scan flip-flops on no chain, so they are left out.
 set plain 0
 set scan {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match sg13g2_sdf* $name]} {
         dict set scan [$inst getName] $inst
     } elseif {[string match sg13g2_df* $name]} {
@@ -289,6 +299,181 @@ if {$stitched == 0} {
     puts "Scan chains: not stitched yet, [dict size $scan] scan flip-flops"
 } elseif {[llength $chained] != [dict size $scan]} {
     fault "[expr {[dict size $scan] - [llength [lsort -unique $chained]]}] scan flip-flops are in no chain"
+}
+
+# Spare cells
+# The specification plans 64 islands for a 200 um pitch. Of the 70 grid
+# points, six pairs meet in the channel between the history macros and
+# become one island each. The reach rule below holds the spread at any pitch.
+set planned_islands 64
+if {$::env(SPARE_PITCH) != 200} { fault "SPARE_PITCH is $::env(SPARE_PITCH), and the planned $planned_islands islands assume 200" }
+set island_cells {
+    inv_a    sg13g2_inv_2
+    inv_b    sg13g2_inv_2
+    nand2_a  sg13g2_nand2_2
+    nand2_b  sg13g2_nand2_2
+    nor2_a   sg13g2_nor2_2
+    nor2_b   sg13g2_nor2_2
+    aoi21    sg13g2_a21oi_2
+    oai21    sg13g2_o21ai_1
+    mux2     sg13g2_mux2_2
+    xor2     sg13g2_xor2_1
+    buf4     sg13g2_buf_4
+    delay    sg13g2_dlygate4sd3_1
+    flop     sg13g2_sdfrbp_1
+    tie_low0 sg13g2_tielo
+    tie_low1 sg13g2_tielo
+    tie_low2 sg13g2_tielo
+    tie_low3 sg13g2_tielo
+    tie_high sg13g2_tiehi
+}
+
+set islands {}
+set spare_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    incr spare_cells
+    if {![regexp {^(spare_c[0-9]+_r[0-9]+)_([a-z0-9_]+)$} $name -> island kind]} {
+        fault "spare cell $name belongs to no island"
+        continue
+    }
+    dict set islands $island $kind $inst
+}
+
+set row_spans {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Problems are gathered by kind, so that one fault names each kind once
+set departures {}
+proc departure {what name} {
+    dict lappend ::departures $what $name
+}
+
+proc driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { return [[$pin getInst] getName] }
+    }
+    return ""
+}
+
+set centres {}
+dict for {island cells} $islands {
+    foreach {kind master} $island_cells {
+        if {![dict exists $cells $kind]} {
+            departure "cells missing from their island" ${island}_$kind
+        } elseif {[[[dict get $cells $kind] getMaster] getName] ne $master} {
+            departure "cells of another type than planned" ${island}_$kind
+        }
+    }
+    set lx 1e12
+    set ly 1e12
+    set ux -1e12
+    set uy -1e12
+    dict for {kind inst} $cells {
+        set name [$inst getName]
+        if {![dict exists $island_cells $kind]} { departure "cells outside the island plan" $name }
+        if {[$inst getPlacementStatus] ne "FIRM"} { departure "cells not FIRM" $name }
+
+        set box [$inst getBBox]
+        set on_row 0
+        if {[dict exists $row_spans [$box yMin]]} {
+            foreach span [dict get $row_spans [$box yMin]] {
+                lassign $span row_x0 row_x1
+                if {[$box xMin] >= $row_x0 && [$box xMax] <= $row_x1 && ([$box xMin] - $row_x0) % $site_width == 0} { set on_row 1 }
+            }
+        }
+        if {!$on_row} { departure "cells off the rows or the site grid" $name }
+        set lx [expr {min($lx, [$box xMin])}]
+        set ly [expr {min($ly, [$box yMin])}]
+        set ux [expr {max($ux, [$box xMax])}]
+        set uy [expr {max($uy, [$box yMax])}]
+
+        # The tree builder stops on a dont_touch sink (ODB-0370), so the
+        # flop must stay free.
+        if {$kind eq "flop"} {
+            if {[$inst isDoNotTouch]} { departure "flops marked dont_touch" $name }
+        } elseif {![$inst isDoNotTouch]} {
+            departure "cells without dont_touch" $name
+        }
+
+        # global_connect skips dont_touch cells (ODB-0383), so supplies
+        # connected after dont_touch was set leave the spares unpowered.
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND}} {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
+                    departure "supply pins not on VDD or VSS" $name/$pin
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                if {![string match tie_* $kind] && [$iterm getNet] ne "NULL"} { departure "outputs connected" $name/$pin }
+            } elseif {[$iterm isInputSignal]} {
+                set source [driver $iterm]
+                if {$kind eq "flop" && $pin eq "CLK"} {
+                    if {[clock_port $iterm] ne "clk_sample"} { departure "flop clocks not from clk_sample" $name/$pin }
+                } elseif {$kind eq "flop" && $pin eq "RESET_B"} {
+                    if {$source ne "${island}_tie_high"} { departure "flop resets not on the tie-high of their island" $name/$pin }
+                } elseif {$kind eq "flop"} {
+                    if {![string match ${island}_tie_low* $source]} { departure "flop data or scan pins not on a tie-low of their island" $name/$pin }
+                } elseif {![string match ${island}_tie_* $source]} {
+                    departure "inputs not on a tie cell of their island" $name/$pin
+                }
+            }
+        }
+    }
+    lappend centres [list $island [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]]
+}
+dict for {what names} $departures {
+    fault "spare $what: [llength $names], first [lindex $names 0]"
+}
+
+set island_count [dict size $islands]
+puts [format "Spare cells: %d islands (%d planned), %d cells, %.0f um2, %.1f%% of the standard-cell area" \
+    $island_count $planned_islands $spare_cells $spare_area [expr {100 * $spare_area / $cell_area}]]
+if {$island_count < $planned_islands} { fault "$island_count spare islands, fewer than the planned $planned_islands" }
+
+# Reach
+# Measured once the registers are placed. Global placement's positions are
+# not yet legal, but they lie within a few um of the final ones.
+set reach [dbu $::env(SPARE_REACH)]
+set unplaced 0
+dict for {name inst} $scan {
+    if {![$inst isPlaced]} { incr unplaced }
+}
+if {$unplaced} {
+    puts "Spare reach: $unplaced registers not placed yet, not measured"
+} elseif {![llength $centres]} {
+    fault "no spare island, so none of the [dict size $scan] registers has one within $::env(SPARE_REACH) um"
+} else {
+    set worst 0
+    set worst_register ""
+    set beyond 0
+    dict for {name inst} $scan {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest 1e12
+        foreach centre $centres {
+            lassign $centre island cx cy
+            set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+        }
+        if {$nearest > $reach} { incr beyond }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_register $name
+        }
+    }
+    puts [format "Spare reach: farthest register %.1f um from an island (%s), %d beyond %s um" \
+        [um $worst] $worst_register $beyond $::env(SPARE_REACH)]
+    if {$beyond} { fault "$beyond registers lie farther than $::env(SPARE_REACH) um from a spare island, the farthest $worst_register" }
 }
 
 foreach message $faults {

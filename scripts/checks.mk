@@ -1,6 +1,6 @@
 # Project checks beside the sign-off command, included from the Makefile.
 # Each target takes its database or netlist from a variable, for example
-# make check-fanout FANOUT_DATABASE=build/flow/06_detail_place.odb
+# make check-fanout FANOUT_DATABASE=build/flow/07_detail_place.odb
 
 BUILD ?= build
 FLOW ?= $(BUILD)/flow

@@ -11,13 +11,14 @@ import klayout.db as db
 
 STAGES = ["flow/1_synth.v"] + [
     f"flow/{name}.odb" for name in (
-        "01_floorplan", "02_scan_replace", "03_power_grid", "04_clock_gates", "05_global_place",
-        "06_detail_place", "07_scan_chains", "08_clock_tree", "09_global_route",
-        "10_detail_route_first_pass", "10_detail_route", "11_eco", "final")
-] + ["flow/11_eco_slow.spef", "flow/11_eco_fast.spef", "flow/final.def", "flow/final.gds"] + [
+        "01_floorplan", "02_scan_replace", "03_power_grid", "04_clock_gates", "05_spares", "06_global_place",
+        "07_detail_place", "08_scan_chains", "09_clock_tree", "10_global_route",
+        "11_detail_route_first_pass", "11_detail_route", "12_eco", "final")
+] + ["flow/12_eco_slow.spef", "flow/12_eco_fast.spef", "flow/final.def", "flow/final.gds"] + [
     f"handoff/channelizer{suffix}" for suffix in (
         ".v", ".lef", "_slow.spef", "_fast.spef", "_slow.lib", "_fast.lib",
-        "_func_slow.sdc", "_func_fast.sdc", "_shift_slow.sdc", "_shift_fast.sdc", ".gds")
+        "_func_slow.sdc", "_func_fast.sdc", "_shift_slow.sdc", "_shift_fast.sdc",
+        "_capture_slow.sdc", "_capture_fast.sdc", "_spares.txt", ".gds")
 ]
 
 # Lines that carry the time of writing

@@ -94,11 +94,18 @@ for {set chain 0} {$chain < 8} {incr chain} {
     incr total $length
 }
 
+# Every scan flip-flop but the spares must lie on a chain
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} { incr flops }
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+    } else {
+        incr flops
+    }
 }
-puts "scan flip-flops $flops, in chains $total"
+puts "scan flip-flops $flops, in chains $total, spare flip-flops $spares"
 if {$faults || $total != $flops} {
     error "scan chains: $faults broken, [expr {$flops - $total}] scan flip-flops outside every chain"
 }
