@@ -68,7 +68,8 @@
       "+test=reset_sample",
       "+test=reset_parity",
       "+test=reset_fabric",
-      "+test=slip"
+      "+test=slip",
+      "+test=reset_flush"
     ]
   },
   "spec": "doc/specification.rst",

@@ -398,6 +398,13 @@ Where requests meet
    * - a reset of either domain with remaps in the FIFO
      - they are lost, and remaps already expanded are applied after a fabric
        reset and dropped after a sample reset
+   * - a read and a write, or two writes, on one address of an SRAM macro in
+       the same cycle
+     - never happens, because the macros leave it undefined. The history
+       reads a sample one cycle after its write at the earliest, the reader
+       never reads a queue frame that the switch is writing, and a clear gives
+       way to a write of the same entry. The macro model of the testbench
+       stops a run in which it happens
 
 Test ports
 ----------

@@ -367,7 +367,7 @@ def schedule(run, accept_either, skip=()):
                 chain_end = None
         previous_capture = capture
 
-        if any(start <= capture < end for start, end in fabric_resets):
+        if any(start <= capture <= end for start, end in fabric_resets):
             outcomes[key] = ("lost in a fabric reset", NO_EVENT)
             continue
 
@@ -906,6 +906,103 @@ def reset_fabric(attempt):
     return run
 
 
+def reset_flush(attempt):
+    run = Run("reset_flush", 4, 121, "a reset of either domain at each step of the flush handshake")
+    run.source = CarrierSource(18)
+    begin(run)
+    run.samples(16 * 70)
+    stepping = [model.remap_word(31, 0, [fragment(1, 0)], run.beam),
+                model.remap_word(0, 0, [fragment(1, 31)], run.beam),
+                model.remap_word(8, 3, [fragment(4, 20)], run.beam)]
+    quiet = [fabric_edge(0)]
+
+    # A burst whose first word is taken and whose others wait in the FIFO
+    # when the fabric reset in cycle `reset` comes. Only the waiting words of
+    # fabric-only steps reach valid frames, where they must stay lost.
+    def queued(reset, lost_visible):
+        first = reset - 5
+        if fabric_edge(first + 1) < quiet[0]:
+            raise CaseError(f"{run.name}: burst at fabric cycle {first} inside a flush")
+        run.word(first, model.remap_word(5, 0, [fragment(1, 5)], run.beam), "taken before the reset", spare=True)
+        for index, word in enumerate(stepping):
+            run.word(first + 1 + index, word, f"waiting at the reset {index}", spare=not lost_visible)
+
+    def fabric(cycle, length=3):
+        run.fabric_reset(cycle, length)
+        if all(entry["cycle"] != cycle + 1 for entry in run.bus):
+            run.word(cycle + 1, model.remap_word(9, 0, [fragment(1, 9)], run.beam), "during a fabric reset", spare=True)
+        quiet[0] = max(quiet[0], fabric_edge(cycle + length + RESET_RELEASE_EDGES) + FLUSH_NS + FABRIC_PERIOD_NS)
+
+    def sample(length=12):
+        start = reset_then_strobe(run, length)
+        release = sample_edge(start + length + RESET_RELEASE_EDGES)
+        during = first_fabric_cycle_after(sample_drive(start) + RESET_SEEN_NS + 15.0)
+        if fabric_edge(during + 1) < release - SAMPLE_PERIOD_NS and all(entry["cycle"] != during for entry in run.bus):
+            run.word(during, model.remap_word(10, 0, [fragment(1, 10)], run.beam), "during a sample reset", spare=True)
+        quiet[0] = max(quiet[0], release + FLUSH_NS + FABRIC_PERIOD_NS)
+        return start
+
+    # Fabric reset at each step of a fabric flush, inside the first epoch
+    cycle = first_fabric_cycle_after(sample_edge(2 * 16 * 20)) + attempt
+    for step in range(1, 18):
+        queued(cycle, True)
+        fabric(cycle)
+        fabric(cycle + 3 + step)
+        cycle = first_fabric_cycle_after(quiet[0]) + 8
+    if sample_drive(run.line()) < fabric_edge(cycle) + 1000.0:
+        raise CaseError(f"{run.name}: the first epoch ends before its fabric resets")
+
+    # Fabric reset at each step of a sample flush
+    for offset in range(0, 270, 10):
+        run.samples(24)
+        while sample_drive(run.line()) < quiet[0] + 6 * FABRIC_PERIOD_NS:
+            run.samples(1)
+        start = run.line()
+        before = first_fabric_cycle_after(sample_drive(start - 1)) - 4
+        run.word(before, stepping[2], "waiting at the sample reset", spare=True)
+        sample()
+        fabric(first_fabric_cycle_after(sample_drive(start - 1) + offset))
+        run.samples(8)
+
+    # Sample reset at each step of a fabric flush, with words popped since the
+    # last flush so that the read pointer is not zero. The loader pops only
+    # once the switch runs, about 300 cycles after a strobe.
+    for offset in range(0, 185, 5):
+        run.samples(160)
+        while sample_drive(run.line()) < quiet[0] + 10 * FABRIC_PERIOD_NS + offset:
+            run.samples(1)
+        best = None
+        for extra in range(8):
+            line = run.line() + 2 * extra
+            time = sample_drive(line - 1) - offset
+            reset = int(round((time - FABRIC_PERIOD_NS / 2 - FABRIC_FIRST_EDGE_NS) / FABRIC_PERIOD_NS))
+            error = abs(sample_drive(line - 1) - fabric_drive(reset) - offset)
+            if fabric_edge(reset - 4) >= quiet[0] and (best is None or error < best[0]):
+                best = (error, extra, reset)
+        run.samples(best[1])
+        queued(best[2], False)
+        fabric(best[2])
+        sample()
+        run.samples(8)
+
+    # Sample reset at each step of a sample flush
+    for gap in range(1, 15):
+        run.samples(24)
+        while sample_drive(run.line()) < quiet[0] + 6 * FABRIC_PERIOD_NS:
+            run.samples(1)
+        sample()
+        run.samples(gap)
+        sample()
+        run.samples(8)
+
+    # Last epoch: the FIFO works again
+    run.samples(16 * 40)
+    run.align()
+    epoch = len(run.alignment.epochs) - 1
+    run.remap(epoch, 18, 31, 0, [fragment(1, 0)], "bin 31 to slot 0 after the last flush")
+    return run
+
+
 def slip(attempt):
     run = Run("slip", 6, 111, "realignment on a misplaced strobe, hunts after a missing sample and strobe")
     run.source = CarrierSource(17)
@@ -923,7 +1020,7 @@ def slip(attempt):
 
 
 BUILDERS = [workload, split_rebuild, delays, common_start, burst, collision, fullscale, reset_sample,
-            reset_parity, reset_fabric, slip]
+            reset_parity, reset_fabric, slip, reset_flush]
 
 # A placement that the timing constants cannot settle is retried with the next attempt.
 RETRY = ("leave open", "from a switch boundary", "popped while", "as a sample reset", "may find the FIFO")

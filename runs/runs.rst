@@ -23,8 +23,8 @@ signoff_c34804c.
      - DRC
      - Cell area (um2)
    * - function
-     - 1af3077
-     - RTL: bench, coverage, mutants
+     - 42f69b1
+     - RTL: bench (twelve runs), coverage, mutants
      - n/a
      - n/a
      - n/a

@@ -7,6 +7,11 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# Own model of the macro: the kit's behaviour, and a run fails where both ports meet on one address and one writes
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/cells/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -5,9 +5,9 @@ module channelizer_tb;
 
   localparam real FABRIC_FIRST_EDGE_NS = 5.01;
   localparam real FABRIC_HALF_NS = 5.0;
-  localparam int MAX_LINES = 16384;
+  localparam int MAX_LINES = 32768;
   localparam int MAX_ENTRIES = 1024;
-  localparam int MAX_EPOCHS = 16;
+  localparam int MAX_EPOCHS = 128;
   localparam int MAX_SLIPS = 16;
   localparam int MAX_WORDS = 16384;
   localparam int FIRST_VALID_FRAME = 16;

@@ -79,7 +79,7 @@ cp "$root"/rtl/*.sv "$work/gold/"
 overall=0
 requests=("$@")
 if [ ${#requests[@]} -eq 0 ]; then
-  requests=(fft_sum_overflow tag_row_clock history_write)
+  requests=(fft_sum_overflow tag_row_clock)
 fi
 
 for request in "${requests[@]}"; do

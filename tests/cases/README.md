@@ -17,6 +17,7 @@ run of the testbench (`+test=NAME`) reads the directory of its name.
 | reset_parity | delay-14 remap right after a sample reset, reset phase moved by 16 samples | 2758 | 36 | bus_cycles |
 | reset_fabric | fabric reset alone in mid-traffic, accesses in the first cycle after it | 2698 | 68 | bus_cycles |
 | slip | realignment on a misplaced strobe, hunts after a missing sample and strobe | 3818 | 50 | bus_cycles, cycles_per_frame, latency_cycles |
+| reset_flush | a reset of either domain at each step of the flush handshake | 20442 | 79 | bus_cycles |
 
 Each hex file starts with a comment line and then holds one value per line.
 
