@@ -29,8 +29,28 @@ proc load_stage {} {
     apply_settings
 }
 
+# Spread of the kit's nominal wire capacitance at each corner, as sign-off
+# extracts it
+set capacitance_scale {slow 1.12 fast 0.88}
+
+# The platform's layer and wire RC is nominal and the same for both corners,
+# so it is set again for each corner with the capacitance scaled as
+# extraction scales it. With one set, global route read fast-corner hold at
+# the SRAM inputs up to 0.035 ns better than it did per corner.
 proc apply_settings {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach {corner scale} $::capacitance_scale {
+        foreach line $lines {
+            set index [lsearch -exact $line -capacitance]
+            if {$index < 0} continue
+            incr index
+            lset line $index [expr {[lindex $line $index] * $scale}]
+            {*}$line -corner $corner
+        }
+    }
     set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

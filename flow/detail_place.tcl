@@ -8,7 +8,7 @@ load_stage
 # the pin's 64 fF limit. Each such register is moved to just outside the
 # macro's halo, beside its pin, before legalizing.
 #
-# Global placement's repair had already buffered seven of these nets, so
+# Global placement's repair had already buffered fourteen of these nets, so
 # their register lay behind one or two wire buffers and stayed 600 um away.
 # The ECO then put a buf_1 ahead of one such buf_4, and that read path
 # closed 0.115 ns from its limit. So the capture register is also found

@@ -135,6 +135,16 @@ repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MA
 repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_PORT_MARGIN)}] \
     -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Hold left under the margin
+# The hold repair inserts only dlygate4sd3_1, and none where its own setup
+# check rejects that cell. On c34804c it left the scan input of chain 5's
+# head at +0.078 ns with 0.85 ns of setup slack, where the cell would have
+# cost 0.58 ns. A second pass with that cell barred repairs the rest with
+# dlygate4sd2_1.
+set_dont_use [get_lib_cells sg13g2_dlygate4sd3_1]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+unset_dont_use [get_lib_cells sg13g2_dlygate4sd3_1]
 incr moved_to_pins [move_beside_pins write]
 puts "ECO: $moved_to_pins cells moved beside macro pins"
 puts [format "ECO: after repair, new nets without wire: setup %.3f ns (slow), hold %.3f ns (fast)" \

@@ -35,8 +35,12 @@ global_route -end_incremental -congestion_report_file [report_file congestion_re
 
 # Antennas
 # Diodes go in now, while the rows still have room, and the nets they
-# touch are routed again.
+# touch are routed again. The repair runs on one thread: on several, the
+# router numbered the new diodes' pin access in the order its threads
+# finished, and two builds differed in this database.
+set_thread_count 1
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+set_thread_count $::env(NUM_CORES)
 check_placement -verbose
 check_antennas -report_file [report_file antennas]
 connect_supplies

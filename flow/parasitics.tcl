@@ -10,7 +10,7 @@ proc extract_corners {stem} {
     set channel [open $stem.spef]
     set text [read $channel]
     close $channel
-    foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach {corner scale} $::capacitance_scale {
         set channel [open ${stem}_$corner.spef w]
         puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
         close $channel
