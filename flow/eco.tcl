@@ -137,14 +137,35 @@ repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Hold left under the margin
-# The hold repair inserts only dlygate4sd3_1, and none where its own setup
-# check rejects that cell. On c34804c it left the scan input of chain 5's
-# head at +0.078 ns with 0.85 ns of setup slack, where the cell would have
-# cost 0.58 ns. A second pass with that cell barred repairs the rest with
-# dlygate4sd2_1.
-set_dont_use [get_lib_cells sg13g2_dlygate4sd3_1]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-unset_dont_use [get_lib_cells sg13g2_dlygate4sd3_1]
+# The hold repair puts its delay cell on the driver's net and charges it
+# with the whole wire. From a scan input port to the head of a chain that
+# sits beside an SRAM, a buf_1 drives about 600 um, so the cell's estimated
+# setup cost exceeded the path's 0.86 ns of setup slack and nothing was
+# inserted (RSZ-0064), neither dlygate4sd3_1 nor, with that cell barred,
+# a smaller one. Each register input left under the margin gets a
+# dlygate4sd1_1 beside the register instead, where it drives only the
+# stub to the pin and costs about 0.3 ns at the slow corner, if the path
+# has 0.5 ns of setup slack. Names are read first: inserting while walking
+# the path list crashed OpenROAD.
+set leftovers {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_HOLD_MARGIN)] {
+    lappend leftovers [get_full_name [get_property $path endpoint]]
+}
+set hold_cells 0
+foreach name $leftovers {
+    if {![regexp {/(D|SCD)$} $name]} continue
+    set pin [get_pins $name]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
+    if {$setup < 0.5} continue
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    incr hold_cells
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -location [list [um $x] [um $y]] \
+        -buffer_name hold_load_$hold_cells -net_name hold_load_net_$hold_cells
+    puts [format "ECO: delay cell at %s, hold %.3f ns (fast), setup %.3f ns (slow)" $name \
+        [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $pin] 0] slack] \
+        [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]]
+}
 incr moved_to_pins [move_beside_pins write]
 puts "ECO: $moved_to_pins cells moved beside macro pins"
 puts [format "ECO: after repair, new nets without wire: setup %.3f ns (slow), hold %.3f ns (fast)" \
