@@ -177,3 +177,78 @@ and the design now handles each as below.
      - reset_sample
 
 A later change to the architecture is checked the same way and added here.
+
+Spare cells and scan capture
+----------------------------
+
+Release 1.2 adds spare cells for a metal-only fix and times scan capture as a
+third mode. The change was read against the requirements in the same way,
+from the specification's sections "Scan" and "Spare cells", the integration
+notes' sections "Test" and "Spare cells", and the capture constraints.
+
+.. list-table:: Findings on the spare cells and the capture mode
+   :header-rows: 1
+   :widths: 4 36 10 34 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The integration notes said that a fix routes only the changed nets.
+       On this block the flow's ECO stage cannot do that: rerouting only the
+       changed nets stopped on off-grid pin wires (DRT-1010), so the stage
+       destroys every signal wire, routes the block again and repairs
+       antennas with new diodes, which moves cells and fill. A fix made with
+       that stage changes the base layers.
+     - serious
+     - The notes now say that a metal-only fix is a script of its own, which
+       reroutes only the changed nets with the others held, repairs antennas
+       by layer changes alone and is judged by sign-off's frozen check on the
+       base layers. The islands carry no spare antenna diodes, which is left
+       open.
+     - the next metal-only fix
+   * - 2
+     - The spare gates and their tie nets are dont_touch, and OpenROAD
+       refuses to reconnect a pin of a dont_touch cell or net, so a fix
+       script that rewires a spare input stops.
+     - minor
+     - The notes state that the fix clears dont_touch on the cells and nets
+       that it uses.
+     - the next metal-only fix
+   * - 3
+     - A fix that needs a clk_fabric register moves the spare flip-flop's
+       clock pin to a clk_fabric leaf, but leaves are built with eight loads
+       and the kit's fanout limit of 8 holds on clock nets, so the nearest
+       leaf is usually full.
+     - minor
+     - The notes say that the fix takes a leaf with a free load or splits one
+       with the island's buf_4. The hand-off does not list free leaves.
+     - not covered
+   * - 4
+     - In capture, asserting rst_sample_n sets read_halted at once, which
+       feeds a clk_fabric synchronizer with its hold check cut. A pattern
+       that pulses only clk_fabric while it changes rst_sample_n lets that
+       first stage race.
+     - minor
+     - The ATPG rule in the integration notes now says that a capture cycle
+       that changes a reset port pulses only that reset's clock, or treats
+       the other domain's synchronizer first stages as unknown.
+     - integration notes, section "Test"
+   * - 5
+     - The reach of 136 um is a straight line. Along the routing grid the
+       farthest register is 192 um from an island (west core edge, near
+       island c00_r02).
+     - minor
+     - The specification gives both figures. The extra 56 um of wire is
+       about 40 fF and does not decide a fix's timing.
+     - floorplan check
+   * - 6
+     - The six south islands beside the queues sit on the row where the
+       queues' read capture registers are placed, so nine of those
+       registers are legalized a few um away from their pins.
+     - minor
+     - Left as placed: the move is a few um against read paths with more
+       than 0.9 ns of slack. The sign-off run shows the read paths' slack.
+     - sign-off, slack

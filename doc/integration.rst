@@ -481,7 +481,12 @@ rst_fabric_n straight to every flip-flop of their domain, and in capture their
 recovery and removal are timed against that domain's clock alone, with the
 same input budget as the other ports. A pattern may therefore change
 rst_sample_n only in step with clk_sample and rst_fabric_n only in step with
-clk_fabric, and both stay high through every shift.
+clk_fabric, and both stay high through every shift. A capture cycle that
+changes a reset port pulses only that reset's clock. Asserting rst_sample_n
+sets the FIFO's read_halted flag at once, which a clk_fabric synchronizer
+samples without a hold check, so a pattern that changes rst_sample_n while
+it pulses clk_fabric must treat that synchronizer's first stage as unknown.
+No register that rst_fabric_n clears crosses into the clk_sample domain.
 
 Spare cells
 -----------
@@ -545,14 +550,24 @@ The flip-flop is clocked by clk_sample from the tree, held out of reset
 (RESET_B on the tie-high net), and its D, SCD and SCE are tied low. It is on
 no scan chain.
 
-A metal-only fix that uses a spare disconnects the inputs that it needs from
-the tie net, connects them and the output to the nets of the fix, and routes
-only the changed nets. For a register the clock is already there, so only D
-and Q change, and a register in the clk_fabric domain moves its CLK pin to the
-nearest clk_fabric leaf. The
-spares are FIRM and dont_touch in the database (the flip-flop is not
-dont_touch, because the tree builder refuses such a sink), so an ECO run in
-OpenROAD leaves them in place.
+A metal-only fix that uses a spare clears dont_touch on the cells and nets
+that it changes, disconnects the inputs that it needs from the tie net,
+connects them and the output to the nets of the fix, and routes only the
+changed nets, with every other wire held. The flow's ECO stage is not such a
+fix. It destroys every signal wire, routes the whole block again and repairs
+antennas with new diodes, because rerouting only the changed nets stopped on
+this block at off-grid pin wires (DRT-1010). A metal-only fix is therefore a
+script of its own, repairs antennas by changing layers, and is judged by
+sign-off's frozen check on the base layers. The islands carry no spare
+antenna diodes.
+
+For a register the clock is already there, so only D and Q change. A register
+in the clk_fabric domain moves its clock pin to a clk_fabric leaf with a free
+load, since the tree's leaves are built with eight loads and the kit's fanout
+limit of 8 also holds on clock nets. Where no leaf nearby has room, the
+island's buf_4 can split one. The spare gates are FIRM and dont_touch in the
+database, and the flip-flop is FIRM only, because the tree builder refuses a
+dont_touch sink.
 
 Hand-off views
 --------------
@@ -604,10 +619,17 @@ release, from run signoff_c34804c.
      - signoff_c34804c
    * - SDC
      - channelizer_func_slow.sdc, channelizer_func_fast.sdc,
-       channelizer_shift_slow.sdc, channelizer_shift_fast.sdc
-     - constraints for the two modes at each corner, written out with each
+       channelizer_shift_slow.sdc, channelizer_shift_fast.sdc,
+       channelizer_capture_slow.sdc, channelizer_capture_fast.sdc
+     - constraints for the three modes at each corner, written out with each
        port delay referred to a register clock pin, and the crossing
        exceptions
+     - c34804c
+     - signoff_c34804c
+   * - spare cells
+     - channelizer_spares.txt
+     - every spare cell with its master, place (um, lower left) and
+       orientation
      - c34804c
      - signoff_c34804c
 

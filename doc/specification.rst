@@ -849,8 +849,10 @@ the read capture registers there need spares as much as the band does. The
 positions are derived in the stage from the core and the macros' placement
 blockages. There are 64 islands, 1,152 cells and 16,141 um2, about 2% of the
 standard-cell area at the floorplan and about 1.7% of the routed one. No
-point of the rows lies more than 136 um from an island, so every register
-has one within about 150 um.
+point of the rows lies more than 136 um from an island in a straight line, so
+every register has one within about 150 um. Along the routing grid the worst
+is 192 um, at the west edge of the core near island c00_r02, which adds about
+40 fF of wire to a fix there.
 
 Every input of a spare is tied, outputs are left open, and every spare is
 placed with status FIRM and marked dont_touch, except the flip-flop. The
