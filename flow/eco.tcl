@@ -86,6 +86,27 @@ proc centre {iterms} {
     return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
+# A cell with the hold delay cells that feed only it, nearest first, or
+# nothing where a delay cell that feeds it also feeds other cells
+proc delay_chain {cell} {
+    set chain [list $cell]
+    while {1} {
+        set feeder ""
+        foreach input [$cell getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            foreach other [[$input getNet] getITerms] {
+                if {[$other isOutputSignal]} { set feeder $other }
+            }
+        }
+        if {$feeder eq "" || ![regexp {^sg13g2_dlygate} [[[$feeder getInst] getMaster] getName]]} {
+            return $chain
+        }
+        if {[llength [[$feeder getNet] getITerms]] != 2} { return {} }
+        set cell [$feeder getInst]
+        lappend chain $cell
+    }
+}
+
 proc move_beside_pins {side} {
     set reach [dbu $::env(MACRO_PIN_REACH)]
     set moved 0
@@ -119,9 +140,19 @@ proc move_beside_pins {side} {
             set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $target 0]) +
                                 abs(([$box yMin] + [$box yMax]) / 2 - [lindex $target 1])}]
             if {$distance <= $reach} continue
-            $cell setLocation [expr {[lindex $target 0] - [[$cell getMaster] getWidth] / 2}] \
-                [expr {[lindex $target 1] - [[$cell getMaster] getHeight] / 2}]
-            incr moved
+
+            # Hold delay cells that feed only this cell move with it, so that
+            # the wire is handed to the first ordinary driver. Where a delay
+            # cell also feeds others, nothing moves: in 9be778f a buf_8 moved
+            # to a history stack left 325 fF on the dlygate4sd3_1 that fed it
+            # and its twin, against a limit of 300 fF.
+            set cells [list $cell]
+            if {$side eq "write"} { set cells [delay_chain $cell] }
+            foreach cell $cells {
+                $cell setLocation [expr {[lindex $target 0] - [[$cell getMaster] getWidth] / 2}] \
+                    [expr {[lindex $target 1] - [[$cell getMaster] getHeight] / 2}]
+                incr moved
+            }
         }
     }
     return $moved
