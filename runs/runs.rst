@@ -8,7 +8,8 @@ The record of each run is the file named in the first column.
 
 signoff.csv is generated: sign-off writes it on a run with ``--record``
 (``make signoff SIGNOFF_ARGS=--record``); the committed one comes from the run
-signoff_c34804c.
+release_08277e4, the working-area run with ``--record`` on the results of
+commit 08277e4.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +305,43 @@ signoff_c34804c.
      - n/a
      - 0
      - n/a
+
+   * - hold_cause_c34804c
+     - c34804c, 9be778f
+     - hold repair taken apart on the c34804c stage databases and the 9be778f route: no cell on a long driver net; RC per corner before routing
+     - +0.277 (ECO session)
+     - 0
+     - +0.100 (ECO session)
+     - n/a
+     - n/a
+     - n/a
+
+   * - capture_c34804c
+     - c34804c
+     - modes func, shift and capture timed on the c34804c layout: capture removal misses at the reset synchronizers
+     - +0.291
+     - 0
+     - -0.016 (capture)
+     - n/a
+     - n/a
+     - 960,206
+
+   * - signoff_9be778f
+     - 9be778f
+     - make signoff from an empty build in a clean clone, empty HOME: electrical (one delay cell's load) and record fail
+     - +0.370
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 975,093
+
+   * - repeat_9be778f
+     - 9be778f
+     - a second build beside signoff_9be778f: 33 of 33 files equal, the global-route database included
+     - +0.370
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 975,093
