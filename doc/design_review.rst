@@ -249,6 +249,7 @@ notes' sections "Test" and "Spare cells", and the capture constraints.
        queues' read capture registers are placed, so nine of those
        registers are legalized a few um away from their pins.
      - minor
-     - Left as placed: the move is a few um against read paths with more
-       than 0.9 ns of slack. The sign-off run shows the read paths' slack.
-     - sign-off, slack
+     - Left as placed, because the move is a few um. In the release's
+       sign-off no SRAM read path is among the five worst setup paths of
+       clk_sample, which start at +0.325 ns.
+     - sign-off, slack (run release_08277e4)

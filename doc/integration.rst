@@ -3,7 +3,7 @@ Channelizer integration notes
 
 The channelizer is a flat hard block in IHP SG13G2 (level ``channelizer``), a
 rectangle of 2004.00 x 1334.34 um with its long side east-west. The outline
-was frozen with the RTL and is that of run signoff_c34804c. The processor
+was frozen with the RTL and is that of run release_08277e4. The processor
 places eight copies, one per uplink beam. Each copy takes its samples from the
 adjacent digitizer on the north edge, gives its slots to the downlink
 synthesizer on the south edge, and sits on the pass-through bus from the
@@ -18,7 +18,7 @@ listed (west to east on the north and south edges, south to north on the west
 and east edges), and each is rounded to the 0.48 um (north, south) or 0.42 um
 (west, east) track grid. Each pin is a 0.2 x 0.8 um rectangle that touches the
 die edge. Coordinates count from the lower left corner of the die. The table
-describes the views of run signoff_c34804c, and the LEF is the reference for
+describes the views of run release_08277e4, and the LEF is the reference for
 exact positions.
 
 .. list-table::
@@ -111,7 +111,7 @@ TopMetal2.
 The hop from bus_out of one copy to bus_in of the next is timed at the chip
 level. All copies must run on one fabric clock. The sample clock of each copy
 belongs to its digitizer and synthesizer and needs no relation to the others.
-From the Liberty views of run signoff_c34804c, taking the worst bit on each
+From the Liberty views of run release_08277e4, taking the worst bit on each
 side:
 
 .. list-table::
@@ -121,22 +121,22 @@ side:
      - Slow corner (ns)
      - Fast corner (ns)
    * - clk_fabric to bus_out, 23 fF load
-     - 2.15 to 3.68
-     - 0.90 to 1.41
+     - 2.09 to 3.38
+     - 0.87 to 1.29
    * - bus_in setup to clk_fabric, largest
-     - 1.17
-     - 0.39
+     - 1.09
+     - 0.35
    * - bus_in hold after clk_fabric, largest
-     - 0.51
-     - 0.25
+     - 0.45
+     - 0.24
 
 These figures are nominal. The block was signed off with a 5% OCV derate, but
 write_timing_model does not apply it, so the Liberty views carry none. The
 chip must apply the same 5% derate to the block's arcs.
 
 With clk_fabric at the clock pins of both copies at the same time, a hop has
-about 5.2 ns of setup slack at the slow corner and about 0.6 ns of hold margin
-at the fast corner (clock to bus_out at 1 fF is at least 0.86 ns). Both
+about 5.5 ns of setup slack at the slow corner and about 0.6 ns of hold margin
+at the fast corner (clock to bus_out at 1 fF is at least 0.83 ns). Both
 margins are nominal and come before the derate, the channel wire and the
 uncertainty of the chip. The fabric clock may therefore reach the east
 neighbour up to about 0.6 ns later than the west one, less the derate and the
@@ -195,7 +195,7 @@ same exceptions and -reference_pin options to each instance, with the
 instance path put in front of each name. Note that a clock group between
 clk_sample and clk_fabric would remove the bound.
 
-The clock arrives at the port registers as follows, in run signoff_c34804c
+The clock arrives at the port registers as follows, in run release_08277e4
 (functional mode, extracted parasitics). The arrival is the mean over the port
 registers of the midpoint between early and late latency, counted from the
 clock pin, and the skew is the largest distance of a port register from that
@@ -211,40 +211,40 @@ mean.
      - Skew (ns)
    * - clk_sample
      - slow
-     - 83
-     - 2.121
-     - 0.178
+     - 85
+     - 2.026
+     - 0.171
    * - clk_sample
      - typical
-     - 83
-     - 1.352
-     - 0.120
+     - 85
+     - 1.293
+     - 0.130
    * - clk_sample
      - fast
-     - 83
-     - 0.928
-     - 0.106
+     - 85
+     - 0.889
+     - 0.110
    * - clk_fabric
      - slow
      - 274
-     - 1.123
-     - 0.115
+     - 1.105
+     - 0.154
    * - clk_fabric
      - typical
      - 274
-     - 0.717
-     - 0.076
+     - 0.706
+     - 0.101
    * - clk_fabric
      - fast
      - 274
-     - 0.487
-     - 0.047
+     - 0.479
+     - 0.064
 
 The specification's limit for this skew is 500 ps in a block with macros. Over
 all registers, the project's clocks check of the same run found insertion
-delays of 1.80 to 2.26 ns for clk_sample and 0.99 to 1.19 ns for clk_fabric at
-the slow corner. That check extracts at nominal RC for both corners, so its
-figures at the slow corner are a little lower.
+delays of 1.742 to 2.196 ns for clk_sample and 0.935 to 1.191 ns for
+clk_fabric at the slow corner. That check extracts at nominal RC for both
+corners, so its figures at the slow corner are a little lower.
 
 The port budgets count from the mean arrival at the port registers. A clock
 tree at the chip level should therefore treat each clock pin as a sink with
@@ -259,7 +259,7 @@ run, and both resets are held low together for at least eight clk_sample
 cycles (about 60 ns). They can then be released in either order. This is the
 sequence of the testbench and of the four-state reset check, which found no
 unknown control output in the 400 cycles after reset on the final netlist of
-run signoff_c34804c. Both clocks must also keep running while either reset is
+run release_08277e4. Both clocks must also keep running while either reset is
 asserted, because the remap FIFO is emptied by a handshake that needs both.
 Either reset can be used alone, and "Channelizer interface", section "Resets",
 says what each one does.
@@ -271,7 +271,7 @@ The block has one supply, VDD at 1.2 V typical, and its ground, VSS. The
 macros' array supply (VDDARRAY) is tied to VDD inside the block. The supply
 pins are the block's TopMetal1 stripes, which run north-south over the whole
 height of the block. Each stripe is a pin shape, and VDD and VSS alternate
-every 38.835 um. In the views of run signoff_c34804c:
+every 38.835 um. In the views of run release_08277e4:
 
 .. list-table::
    :header-rows: 1
@@ -307,10 +307,10 @@ at 0.021 ohm per square, 4 um wide, 26 stripes a net).
 The specification's static drop limit is 3% of 1.2 V, or 36 mV, on each rail,
 counted from the supply of the chip to any cell in the block. The drops of the
 chip and of the block add up. The drop inside the block, from its TopMetal1
-pins, was 1.14 mV (0.09%) on VDD and 1.91 mV (0.16%) on VSS in run
-signoff_c34804c, with the activity of the workload run. The drop of the chip,
-up to and along the stripes of each copy, must therefore stay within 34.86 mV
-on VDD and 34.09 mV on VSS. Each copy draws 118.2 mW at the typical corner in
+pins, was 1.22 mV (0.10%) on VDD and 3.09 mV (0.26%) on VSS in run
+release_08277e4, with the activity of the workload run. The drop of the chip,
+up to and along the stripes of each copy, must therefore stay within 34.78 mV
+on VDD and 32.91 mV on VSS. Each copy draws 119.2 mW at the typical corner in
 the same workload run, or about 99 mA.
 
 TopMetal2 belongs to the chip, and the block uses nothing above TopMetal1.
@@ -331,15 +331,15 @@ reach into the area of each copy.
 The block's timing was signed off without fill capacitance, and its SPEF holds
 none. Fill in the area of the block adds coupling that this SPEF does not
 contain, so the chip must time the copies on parasitics extracted after fill.
-The margins of the block in run signoff_c34804c were +0.291 ns of setup slack
-at clk_sample and +1.868 ns at clk_fabric (slow corner), and +0.033 ns of hold
+The margins of the block in run release_08277e4 were +0.325 ns of setup slack
+at clk_sample and +2.165 ns at clk_fabric (slow corner), and +0.096 ns of hold
 slack (fast corner).
 
 The kit's density deck on the unfilled GDS measured the following. These are
-global figures over the block alone, from run drc_extra_c34804c on the GDS of
-run signoff_c34804c.
+global figures over the block alone, from run drc_extra_08277e4 on the GDS of
+run release_08277e4.
 
-.. list-table:: Density of the unfilled block, run drc_extra_c34804c
+.. list-table:: Density of the unfilled block, run drc_extra_08277e4
    :header-rows: 1
 
    * - Layer
@@ -348,40 +348,40 @@ run signoff_c34804c.
      - 800 x 800 um windows
      - Short of the minimum
    * - Activ
-     - 35.25%
+     - 35.34%
      - 35 to 55%
      - 25 to 65%
      - none
    * - GatPoly
-     - 23.09%
+     - 22.96%
      - at least 15%
      -
      - none
    * - Metal1
-     - 27.42%
+     - 27.58%
      - 35 to 60%
      - 25 to 75%
-     - 7.58 points
+     - 7.42 points
    * - Metal2
-     - 14.42%
+     - 14.47%
      - 35 to 60%
      - 25 to 75%
-     - 20.58 points
+     - 20.53 points
    * - Metal3
-     - 17.91%
+     - 17.96%
      - 35 to 60%
      - 25 to 75%
-     - 17.09 points
+     - 17.04 points
    * - Metal4
-     - 12.17%
+     - 12.13%
      - 35 to 60%
      - 25 to 75%
-     - 22.83 points
+     - 22.87 points
    * - Metal5
-     - 13.30%
+     - 13.45%
      - 35 to 60%
      - 25 to 75%
-     - 21.70 points
+     - 21.55 points
    * - TopMetal1
      - 10.38%
      - 25 to 70%
@@ -431,7 +431,7 @@ macros are not tested through the chains.
 
 Chain n runs from scan_in[n] to scan_out[n], and both ports are on the north
 edge. Each chain stays in one clock domain. The chains are stitched by
-placement, so their lengths belong to a run. In run signoff_c34804c the
+placement, so their lengths belong to a run. In run release_08277e4 the
 project's scan flush check shifted a pattern through each chain of the final
 netlist and saw it out after the length of its chain:
 
@@ -575,8 +575,8 @@ Hand-off views
 ``make handoff`` builds the views from the final routed database into
 build/handoff. Each Liberty file is written in a session that has only its own
 corner loaded, and without the input driver and the output load of the SDC, so
-that neither is counted into the arcs. The views below are those of the
-release, from run signoff_c34804c.
+that neither is counted into the arcs. The views below are those of
+release 1.2, from run release_08277e4.
 
 .. list-table::
    :header-rows: 1
@@ -590,33 +590,33 @@ release, from run signoff_c34804c.
      - channelizer.gds
      - the full layout with the SRAM macros merged, without metal fill or
        seal ring
-     - c34804c
-     - signoff_c34804c
+     - 08277e4
+     - release_08277e4
    * - LEF
      - channelizer.lef
      - outline, pins, supply stripes, and obstructions on Metal1 to
        TopMetal1 over the whole outline, without antenna figures
-     - c34804c
-     - signoff_c34804c
+     - 08277e4
+     - release_08277e4
    * - Liberty
      - channelizer_slow.lib, channelizer_fast.lib
      - timing model of the block at the slow corner (1.08 V, 125 C) and at
        the fast corner (1.32 V, -40 C), functional mode, with the clock
        insertion delay, nominal (without the 5% derate)
-     - c34804c
-     - signoff_c34804c
+     - 08277e4
+     - release_08277e4
    * - netlist
      - channelizer.v
      - Verilog gate netlist with scan, without filler cells
-     - c34804c
-     - signoff_c34804c
+     - 08277e4
+     - release_08277e4
    * - SPEF
      - channelizer_slow.spef, channelizer_fast.spef
      - parasitics of the routed block without fill, for flat timing of the
        chip, with the capacitance scaled by 1.12 and 0.88 from the nominal
        extraction
-     - c34804c
-     - signoff_c34804c
+     - 08277e4
+     - release_08277e4
    * - SDC
      - channelizer_func_slow.sdc, channelizer_func_fast.sdc,
        channelizer_shift_slow.sdc, channelizer_shift_fast.sdc,
@@ -624,26 +624,29 @@ release, from run signoff_c34804c.
      - constraints for the three modes at each corner, written out with each
        port delay referred to a register clock pin, and the crossing
        exceptions
-     - c34804c
-     - signoff_c34804c
+     - 08277e4
+     - release_08277e4
    * - spare cells
      - channelizer_spares.txt
      - every spare cell with its master, place (um, lower left) and
        orientation
-     - c34804c
-     - signoff_c34804c
+     - 08277e4
+     - release_08277e4
 
 Each SDC view was written in a session with only its own corner loaded, so
 each port delay refers to the register that sign-off picks at that corner.
 The chip should therefore read each corner with its own SDC. A read-back of
-the c34804c views in a plain OpenSTA session (run views_c34804c) gave
-sign-off's setup and hold slacks exactly, in both modes at both corners.
+the 08277e4 views in a plain OpenSTA session (run views_08277e4) gave
+sign-off's setup and hold slacks in all three modes at both corners, with a
+largest difference of 0.000001 ns.
 
 Sign-off state
 --------------
 
-The block passed sign-off (SIGNOFF PASS, 28 checks) at commit c34804c in run
-signoff_c34804c, a ``make signoff`` from an empty build, in modes func and
-shift at the slow, typical and fast corners. What is left open or unchecked,
-with the reason for each item, is listed in "Channelizer release 1.1",
-section "Open items".
+The block passed sign-off (SIGNOFF PASS, 29 checks, lock and goals among
+them) at commit 08277e4 in run release_08277e4, in modes func, shift and
+capture at the slow, typical and fast corners. That run judged the results of
+a ``make signoff`` from an empty build in the working area that holds the
+reference of the locked limits, and renewed the record with ``--record``.
+What is left open or unchecked, with the reason for each item, is listed in
+"Channelizer release 1.2", section "Open items".

@@ -436,7 +436,7 @@ arrival at those registers.
 The trees are built with leaf clusters of at most eight sinks and a buffer
 every 100 um along the trunk. In the routed block, with extracted
 parasitics, the clock arrives at the registers as follows (ns, midpoint of
-early and late, from the project's clocks check in the run signoff_c34804c):
+early and late, from the project's clocks check in the run release_08277e4):
 
 .. list-table::
    :header-rows: 1
@@ -448,29 +448,31 @@ early and late, from the project's clocks check in the run signoff_c34804c):
      - Skew, port registers
    * - clk_sample
      - slow
-     - 1.802 to 2.262
-     - 0.460
-     - 0.314
+     - 1.742 to 2.196
+     - 0.453
+     - 0.322
    * - clk_sample
      - fast
-     - 0.790 to 1.036
+     - 0.776 to 1.021
      - 0.246
-     - 0.171
+     - 0.182
    * - clk_fabric
      - slow
-     - 0.994 to 1.191
-     - 0.197
-     - 0.141
+     - 0.935 to 1.191
+     - 0.256
+     - 0.159
    * - clk_fabric
      - fast
-     - 0.434 to 0.518
-     - 0.083
-     - 0.067
+     - 0.408 to 0.519
+     - 0.111
+     - 0.078
 
 Every port register is within 0.18 ns of the mean arrival at the port
-registers of its clock (sign-off's figure in the same run, 0.178 ns for
+registers of its clock (sign-off's figure in the same run, 0.171 ns for
 clk_sample at the slow corner), against the 500 ps that sign-off allows in a
-block with macros.
+block with macros. In capture, sign-off also counts the registers behind the
+reset ports (2,708 on clk_sample) and measured 0.243 ns, against the 1.2 ns
+that it allows in shift and capture.
 
 Scan
 ----
@@ -698,7 +700,7 @@ Each read data bit is therefore captured by a register beside its pin, with
 no logic in between. The macro's delay also grows with its load, so nothing
 else hangs on the read data. This holds for the history reads in the channel
 and for the queue reads in the band. After routing, with extracted
-parasitics, the worst read path in run signoff_c34804c keeps 0.92 ns (history
+parasitics, the worst read path in run release_08277e4 keeps 1.05 ns (history
 macro 3), where run signoff_4477ac4 had kept 0.115 ns on the odd queue's
 B_DOUT[22]. In that run fourteen read pins drove one or two wire buffers that
 placement's repair had inserted before the capture registers were moved, and
@@ -776,11 +778,11 @@ cell or macro. The grid has three layers:
 
 VDDARRAY is tied to VDD. TopMetal2 carries nothing and is left to the chip.
 Metal5 is shared with signals in the band, where the bus and the north-south
-data path also need it. The measured drop comes from run signoff_c34804c,
+data path also need it. The measured drop comes from run release_08277e4,
 with the workload run's activity and each TopMetal1 stripe held at the
 supply.
 
-.. list-table:: Static drop, run signoff_c34804c
+.. list-table:: Static drop, run release_08277e4
    :header-rows: 1
 
    * - Rail
@@ -788,10 +790,10 @@ supply.
      - Measured (mV)
    * - VDD
      - 36
-     - 1.14 (0.09%)
+     - 1.22 (0.10%)
    * - VSS
      - 36
-     - 1.91 (0.16%)
+     - 3.09 (0.26%)
 
 Spare cells
 ~~~~~~~~~~~
