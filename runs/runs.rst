@@ -345,3 +345,43 @@ commit 08277e4.
      - 0
      - 0
      - 975,093
+
+   * - spares_08277e4
+     - 08277e4
+     - spare islands placed, floorplan check passes with them and fails without them
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,141 (spares)
+
+   * - release_08277e4
+     - 08277e4
+     - working area: signoff run with lock, goals and --record (29 checks), then --release (30 checks, record among them); own checks pass
+     - +0.325
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 975,118
+
+   * - views_08277e4
+     - 08277e4
+     - views read back in the modes func, shift and capture: layout, slacks and models pass
+     - +0.325
+     - 0
+     - +0.096
+     - n/a
+     - n/a
+     - 975,118
+
+   * - drc_extra_08277e4
+     - 08277e4
+     - DRC with the kit's extra rules and density on the release GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (extra), density fails
+     - 975,118
