@@ -385,3 +385,23 @@ commit 08277e4.
      - n/a
      - 0 (extra), density fails
      - 975,118
+
+   * - repeat_08277e4
+     - 08277e4
+     - the empty build of signoff_08277e4 against the build that release_08277e4 judged: 33 of 33 files equal
+     - +0.325
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 975,118
+
+   * - signoff_08277e4
+     - 08277e4
+     - make signoff from an empty build in a clean clone, empty HOME: SIGNOFF PASS, 29 checks; own checks pass
+     - +0.325
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 975,118
