@@ -42,6 +42,7 @@ proc fan_out {net inverted} {
 
 set faults 0
 set total 0
+set chained {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set in [$block findBTerm "scan_in\[$chain\]"]
     set out [$block findBTerm "scan_out\[$chain\]"]
@@ -80,6 +81,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
                 set result "loops back to [$inst getName]"
             } else {
                 dict set visited [$inst getName] 1
+                dict set chained [$inst getName] 1
                 incr length
                 set net [[$inst findITerm Q] getNet]
             }
@@ -94,18 +96,27 @@ for {set chain 0} {$chain < 8} {incr chain} {
     incr total $length
 }
 
-# Every scan flip-flop but the spares must lie on a chain
+# Every scan flip-flop must lie on a chain, except the spares that no
+# metal fix has used: their D is still on a tie cell
+proc tied {inst} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
 set flops 0
 set spares 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} continue
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && ![dict exists $chained [$inst getName]] && [tied $inst]} {
         incr spares
     } else {
         incr flops
     }
 }
-puts "scan flip-flops $flops, in chains $total, spare flip-flops $spares"
+puts "scan flip-flops $flops, in chains $total, unused spare flip-flops $spares"
 if {$faults || $total != $flops} {
     error "scan chains: $faults broken, [expr {$flops - $total}] scan flip-flops outside every chain"
 }
