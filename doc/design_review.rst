@@ -253,3 +253,126 @@ notes' sections "Test" and "Spare cells", and the capture constraints.
        sign-off no SRAM read path is among the five worst setup paths of
        clk_sample, which start at +0.325 ns.
      - sign-off, slack (run release_08277e4)
+
+ECO 1: remaps at the start of a sample reset
+--------------------------------------------
+
+A functional reading of release 1.2 against the interface found one fault,
+which ECO 1 fixes in metal only. The fix and its contract were then read
+against the requirements before any layout work: the RTL patch, the spare
+mapping, the new constraint and crossing entry, and the new text of the
+interface and the specification. The reading simulated the patched
+remap_crossing, passthrough_bus, bit_sync and reset_sync in Icarus with a
+remap on bus_in at every fabric edge, 4,000 reset events per seed over 8
+seeds, pulses from 0.05 to 200 ns, fabric resets in both orders and a second
+sample reset inside the flush. Release 1.2 lost about 3,100 remaps per seed
+there, and the fix lost none, never locked up and reopened the FIFO at most
+15 fabric edges after the port rose.
+
+.. list-table:: The fault and the findings on ECO 1
+   :header-rows: 1
+   :widths: 4 36 10 34 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - rst_sample_n falls. read_halted is set at once, but the write side
+       sees it only through a two-stage bit_sync, and fifo_ready falls one
+       fabric edge after that. A remap for this beam on bus_in in the first
+       two or three fabric cycles after the fall is pushed with
+       evt_config_drop low and then discarded by the flush, so it is lost
+       without an event. In release 1.2 the remaps at offsets 0 and 1 are
+       lost at every phase tried.
+     - serious
+     - ECO 1: a clk_fabric register write_open, cleared by the synchronized
+       sample reset and set again by read_halted_seen, closes the FIFO from
+       the fall itself (fifo_open = fifo_ready and write_open). It is built
+       from the spare island next to the fifo_ready register, in metal only.
+     - bench run reset_sample with its ECO case (ten resets at several
+       phases of both clocks); three faults of the new logic
+   * - 2
+     - The ECO's constraint and crossing entry name write_open through the
+       RTL's names, but the spare flip-flop keeps its own instance name, so
+       in the ECO database nothing matches them.
+     - serious
+     - The stage names the flip-flop's output net
+       u_remap_crossing.write_open and the gate's output fifo_open, the
+       names that synthesis gives the patched RTL, and the constraint finds
+       the register through that net.
+     - sign-off of the ECO (crossings, timing)
+   * - 3
+     - The stage rerouted whole every net whose pins changed. The spare
+       flip-flop's old clock net is a clk_sample trunk with Metal4 and
+       Metal5 wires, so its new route changed masks that the fix does not
+       need and moved the clock under two leaves.
+     - serious
+     - A net that only loses pins keeps its wire, and the branch of the
+       freed pins is cut at Metal3, so the clock trunk keeps its route and a
+       stub above Metal3 stays on it. A net that gains a pin is still routed
+       again whole, so the reset and scan enable nets are chosen among those
+       routed on Metal3 and below. Via3 to TopMetal2 stay as released.
+     - sign-off's frozen check (14 of 14), the own clock check on the ECO
+       database
+   * - 4
+     - The base cases never place a remap within a few fabric cycles of a
+       sample reset's fall (the case generator refuses them), so the 1.2
+       RTL passes the whole bench.
+     - medium
+     - The ECO's reset_sample case adds ten resets with a remap at every
+       fabric edge from two before to six after the fall and at the first
+       edges after the rise.
+     - bench run reset_sample (ECO case)
+   * - 5
+     - The contract holds only if the fall of rst_sample_n reaches the
+       write pointer, the word clock gates and evt_config_drop through
+       write_open within one fabric period. OpenSTA does not time the
+       clear-to-Q arcs by default, so no check bounds that path.
+     - minor
+     - The ECO stage reports the path with the clear arcs enabled. The
+       latest fabric register is reached 5.585 ns after the port at the slow
+       corner.
+     - ECO stage report (run eco1_route)
+   * - 6
+     - A runt on rst_sample_n can clear write_open on one branch of the
+       sample reset tree and miss read_halted on another. write_open then
+       stays low and every remap is dropped until the next sample reset.
+     - minor
+     - The interface now asks each reset port to be held low for at least
+       one period of its own clock.
+     - not covered
+   * - 7
+     - The new text promised an event for every remap after the fall, also
+       while the bus stages are held in a fabric reset, which lasts until
+       two clk_fabric edges after rst_fabric_n rises. No bound was given for
+       reopening after overlapping resets.
+     - minor
+     - The text now limits the drop to a fabric side out of reset, and the
+       latency table gives at most 16 fabric cycles after the later reset.
+     - not covered by a bench case
+   * - 8
+     - The hand-off's spare list of the ECO database still offered the cells
+       that ECO 1 uses as free.
+     - minor
+     - The list now marks each spare free or used.
+     - make eco1-handoff
+   * - 9
+     - The stage's own timing report read the functional constraints
+       without the ECO's exception and left capture out.
+     - minor
+     - The report reads the ECO's constraints in every mode, capture
+       included.
+     - ECO stage report
+
+Cases worked through without a fault: the spare gates equal the RTL; every
+changed net keeps a fanout of 8 or less; write_open never opens while
+fifo_ready is still high from before the reset, since every edge that sees
+read_halted_seen high also loads fifo_ready low; a metastable release of
+write_open is masked by that low fifo_ready; a metastable assertion can upset
+the write pointer and one word, which the flush clears before the read side
+resumes; evt_config_drop can go metastable only for the remap at the last
+edge before the fall, where either outcome is allowed; a fabric reset leaves
+write_open alone; power-up with both resets leaves no unknown control output;
+and scan counts the used spare flip-flop on its chain.

@@ -263,9 +263,12 @@ Acceptance
   A word is a remap for this beam when valid is 1, beam equals beam_id and
   type is 1. Other words are ignored. A remap with delay 15 is rejected. A
   remap that arrives while the FIFO is full, or while the FIFO is being
-  flushed after a reset of either domain, is dropped. A rejected or dropped
-  remap makes evt_config_drop pulse high for one clk_fabric cycle, two cycles
-  after the word was on bus_in.
+  flushed after a reset of either domain, is dropped. After a sample reset
+  this starts at the fall of rst_sample_n itself (see "Resets"). A rejected or
+  dropped remap makes evt_config_drop pulse high for one clk_fabric cycle, two
+  cycles after the word was on bus_in. Each rejected or dropped remap has its
+  own pulse, so remaps dropped in consecutive cycles hold evt_config_drop high
+  for as many cycles, and a monitor counts the high cycles.
 
 Rate
   The FIFO holds eight packets and the block expands four per frame (32
@@ -337,22 +340,31 @@ cycle is 7.35 ns and a clk_fabric cycle 10 ns.
      - at most 13 fabric cycles
    * - end of a sample reset alone to the FIFO taking remaps again
      - at most 16 fabric cycles
+   * - end of the later of two overlapping resets to the FIFO taking remaps
+       again
+     - at most 16 fabric cycles
 
 Resets
 ------
 
 Both resets are asserted asynchronously and released synchronously in their
 own domain, two clock edges after the port rises. Both clocks are expected to
-run while a reset is asserted. No port accepts a transfer while the logic
+run while a reset is asserted, and each reset port must be held low for at
+least one period of its own clock. No port accepts a transfer while the logic
 behind it is in reset.
 
 Sample reset alone
   The data path, the active map (back to identity), any remap not yet applied
   and the alignment are cleared, and out_valid falls. The FIFO is flushed. The
-  bus keeps passing words, and remaps for this beam that arrive before the
-  FIFO's write side has seen the end of the flush are dropped with
-  evt_config_drop. In the first cycle after the reset ends, the block hunts for
-  a strobe and accepts a sample with in_frame as sample 0.
+  bus keeps passing words. Every remap for this beam that is on bus_in at a
+  clk_fabric edge after rst_sample_n falls is dropped with evt_config_drop,
+  and so is every one after that until the FIFO's write side has seen the end
+  of the flush, at most 16 fabric cycles after the reset ends. This includes
+  a remap in the first fabric cycle after the reset ends. A remap on bus_in at
+  the last clk_fabric edge before the fall is either dropped with
+  evt_config_drop or taken into the FIFO and lost in the flush, so it is never
+  applied. In the first cycle after the reset ends, the block hunts for a
+  strobe and accepts a sample with in_frame as sample 0.
 
 Fabric reset alone
   Both bus stages are cleared and evt_config_drop is low. The FIFO is flushed,
@@ -361,6 +373,15 @@ Fabric reset alone
   the slot stream goes on. In the first fabric cycle
   after the reset ends, bus_in is taken into stage one. Remaps for this beam
   are dropped with evt_config_drop until the flush handshake has finished.
+
+Both resets together
+  From the fall of rst_fabric_n until two clk_fabric edges after it rises,
+  the bus stages are held clear, so a remap on bus_in in that time is neither
+  taken nor dropped and evt_config_drop stays low. After that, remaps for
+  this beam are dropped with evt_config_drop until the flush handshake has
+  finished, at most 16 fabric cycles after the later of the two resets ends.
+  A fabric reset inside the window of a sample reset therefore changes only
+  the cycles in which the fabric side itself is in reset.
 
 Remap FIFO
   The FIFO pointers have no asynchronous reset. On a reset of either domain,
@@ -395,6 +416,13 @@ Where requests meet
      - the remap is rejected and evt_config_drop pulses
    * - a remap during a flush of the FIFO
      - the remap is dropped and evt_config_drop pulses
+   * - a remap on bus_in at a clk_fabric edge after rst_sample_n falls
+     - the remap is dropped and evt_config_drop pulses, also before the flush
+       has started, unless the fabric side is itself in reset (see "Both
+       resets together")
+   * - a remap on bus_in at the last clk_fabric edge before rst_sample_n falls
+     - it is dropped with evt_config_drop, or taken into the FIFO and lost in
+       the flush. It is never applied
    * - a reset of either domain with remaps in the FIFO
      - they are lost, and remaps already expanded are applied after a fabric
        reset and dropped after a sample reset

@@ -307,8 +307,23 @@ then takes the difference for new entries and applies an old packet.
 
 A remap for this beam that arrives while the write side is flushing is
 dropped, and evt_config_drop pulses. That logic sits in the fabric domain,
-outside the sample reset, so a remap sent just after a sample reset is never
-lost without an event.
+outside the sample reset. The sample reset sets read_halted at once, but the
+write side sees it only through a two-stage synchronizer, and fifo_ready falls
+one edge after that. To close that window, the write side has a register of
+its own, write_open, which the synchronized sample reset clears
+asynchronously. The FIFO takes a push only while fifo_ready and write_open
+are both high. write_open is set again at the first clk_fabric edge at which
+read_halted_seen is high, and from that edge on fifo_ready is low until the
+flush has finished. Its release from reset is therefore never the only thing
+that lets a push through. A remap sent just after a sample reset is thus
+never lost without an event.
+
+A remap already in stage one when the reset falls meets an asynchronous
+change of write_open in the cycle before its push. It is either dropped with
+an event or pushed and then lost in the flush, and the interface allows
+either. Release 1.2 lacked write_open, so it lost the remaps of the first two
+or three fabric cycles after the fall without an event. ECO 1 adds the
+register from a spare island, in metal only.
 
 Units
 -----
@@ -560,6 +575,12 @@ Changes after the freeze:
        cycle, so u_remap_loader.bin_index_scan_member[0] drove 24 loads
        against the limit of 16 (review finding 9). A keep on a multi-bit
        register does not stop the merge once synthesis splits it into bits.
+   * - ECO 1, after release 1.2: the register write_open in remap_crossing
+       and fifo_open = fifo_ready and write_open at the snoop ("Resets").
+       It is a patch in eco/, applied to a copy under build/, so rtl/ stays
+       as released, and the layout gets it from spare cells in metal only.
+     - The failing run eco1_fault_08277e4: remaps on bus_in in the first
+       fabric cycles after rst_sample_n falls were lost without an event.
 
 Floorplan
 ---------
