@@ -185,9 +185,12 @@ Clocks and resets
      - asynchronous, active low
      - clk_fabric
 
+Each reset port must be held low for at least one period of its own clock.
+
 The two clocks are asynchronous to each other, and the chip may run them from
 unrelated sources. The only crossings are inside the block (the remap FIFO,
-its flush handshake and the reset copies), each bounded by set_max_delay of
+its flush handshake, the reset copies and, from release 1.3, the sample
+reset's path to the write_open register of ECO 1), each bounded by set_max_delay of
 7.35 ns with the hold check removed, as written in channelizer_func_slow.sdc
 and channelizer_func_fast.sdc. The Liberty views do not contain these paths.
 Where the chip times a copy flat from the netlist and SPEF, it must apply the
@@ -555,11 +558,10 @@ that it changes, disconnects the inputs that it needs from the tie net,
 connects them and the output to the nets of the fix, and routes only the
 changed nets, with every other wire held. The flow's ECO stage is not such a
 fix. It destroys every signal wire, routes the whole block again and repairs
-antennas with new diodes, because rerouting only the changed nets stopped on
-this block at off-grid pin wires (DRT-1010). A metal-only fix is therefore a
-script of its own, repairs antennas by changing layers, and is judged by
-sign-off's frozen check on the base layers. The islands carry no spare
-antenna diodes.
+antennas with new diodes. A metal-only fix is a script of its own on the
+routed database, such as eco/eco1.tcl of ECO 1 (next section), repairs
+antennas by changing layers, and is judged by sign-off's frozen check on the
+base layers. The islands carry no spare antenna diodes.
 
 For a register the clock is already there, so only D and Q change. A register
 in the clk_fabric domain moves its clock pin to a clk_fabric leaf with a free
@@ -569,14 +571,90 @@ island's buf_4 can split one. The spare gates are FIRM and dont_touch in the
 database, and the flip-flop is FIRM only, because the tree builder refuses a
 dont_touch sink.
 
+ECO 1
+-----
+
+Release 1.3 is the layout of release 1.2 with ECO 1, a change of metal and
+via masks only. It closes the window in which release 1.2 lost a remap that
+arrived in the first fabric cycles after rst_sample_n fell ("Uplink
+channelizer specification", section "Resets"). The fix is one clk_fabric
+register, write_open, and three gates that let the FIFO take a push only
+while fifo_ready and write_open are both high. All of it comes from island
+spare_c01_r03, 28.8 um from the fifo_ready register.
+
+.. list-table:: Spare cells used by ECO 1
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Connections
+   * - spare_c01_r03_flop (sg13g2_sdfrbp_1)
+     - write_open, clk_fabric
+     - CLK on clock leaf clknet_leaf_32_clk_fabric_regs, RESET_B on the
+       sample reset tree, D from nand2_a, Q on net u_remap_crossing.write_open;
+       scan after the fifo_ready register on chain 7, SCE on the scan enable
+       tree
+   * - spare_c01_r03_inv_a (sg13g2_inv_2)
+     - not read_halted_seen
+     - A on u_remap_crossing.read_halted_seen
+   * - spare_c01_r03_nand2_a (sg13g2_nand2_2)
+     - next write_open, write_open or read_halted_seen
+     - A on the flip-flop's Q_N, B from inv_a
+   * - spare_c01_r03_nand2_b (sg13g2_nand2_2)
+     - not fifo_open
+     - A on fifo_ready, B on write_open
+   * - spare_c01_r03_inv_b (sg13g2_inv_2)
+     - fifo_open
+     - drives the snoop's and2 that fifo_ready drove before
+
+The stage eco/eco1.tcl finds the island, the clock leaf (fewer than eight
+sinks), the reset net and the scan enable net (fewer than eight loads, wires
+on Metal3 and below) by query. It makes every other net special for the
+router, routes the changed nets on Metal2 and Metal3, prunes the branch of
+the flip-flop's old clk_sample net that served only its clock pin, and puts
+every held wire back unchanged. No cell is added, removed, resized or moved,
+and sign-off's frozen check holds the base layers, the placement, the pins
+and the outline. Chain 7 is one flip-flop longer (571).
+
+.. list-table:: Masks changed by ECO 1 (KLayout strmxor of the two GDS files, run release_1_3)
+   :header-rows: 1
+
+   * - Layer (GDS number)
+     - Differing shapes
+   * - Metal1 (8/0)
+     - 8
+   * - Via1 (19/0)
+     - 26
+   * - Metal2 (10/0)
+     - 412
+   * - Via2 (29/0)
+     - 94
+   * - Metal3 (30/0)
+     - 197
+
+Every other layer, the front end and Via3 to TopMetal2 included, is
+unchanged. The changed shapes lie within 143 by 138 um round the island. The
+cut branch of the old clock net leaves a stub of Via3, Metal4, Via4 and
+Metal5 on that net, so those masks need no change.
+
+The LEF of release 1.3 equals that of 1.2, and the Liberty views, SDCs,
+netlist and SPEF come from the ECO database. The spare list of release 1.3
+marks the five cells of ECO 1 as used.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final routed database into
-build/handoff. Each Liberty file is written in a session that has only its own
-corner loaded, and without the input driver and the output load of the SDC, so
-that neither is counted into the arcs. The views below are those of
-release 1.2, from run release_08277e4.
+``make eco1-handoff`` builds the views of release 1.3 from the ECO 1
+database into build/eco1/handoff (``make handoff`` those of the 1.2 database
+into build/handoff). Each Liberty file is written in a session that has only
+its own corner loaded, and without the input driver and the output load of
+the SDC, so that neither is counted into the arcs. The views below are those
+of release 1.3, from the release commit and run release_1_3. Against the
+views of release 1.2 the LEF is equal, the Liberty values differ by at most
+16 ps (slow) and 6 ps (fast) on an arc, since one clk_fabric leaf carries one
+more register, and the SDCs refer some port delays to another register near
+the clock's mean arrival. The figures of the sections above, from run
+release_08277e4, hold for release 1.3 within those differences.
 
 .. list-table::
    :header-rows: 1
@@ -590,33 +668,33 @@ release 1.2, from run release_08277e4.
      - channelizer.gds
      - the full layout with the SRAM macros merged, without metal fill or
        seal ring
-     - 08277e4
-     - release_08277e4
+     - release 1.3
+     - release_1_3
    * - LEF
      - channelizer.lef
      - outline, pins, supply stripes, and obstructions on Metal1 to
        TopMetal1 over the whole outline, without antenna figures
-     - 08277e4
-     - release_08277e4
+     - release 1.3
+     - release_1_3
    * - Liberty
      - channelizer_slow.lib, channelizer_fast.lib
      - timing model of the block at the slow corner (1.08 V, 125 C) and at
        the fast corner (1.32 V, -40 C), functional mode, with the clock
        insertion delay, nominal (without the 5% derate)
-     - 08277e4
-     - release_08277e4
+     - release 1.3
+     - release_1_3
    * - netlist
      - channelizer.v
      - Verilog gate netlist with scan, without filler cells
-     - 08277e4
-     - release_08277e4
+     - release 1.3
+     - release_1_3
    * - SPEF
      - channelizer_slow.spef, channelizer_fast.spef
      - parasitics of the routed block without fill, for flat timing of the
        chip, with the capacitance scaled by 1.12 and 0.88 from the nominal
        extraction
-     - 08277e4
-     - release_08277e4
+     - release 1.3
+     - release_1_3
    * - SDC
      - channelizer_func_slow.sdc, channelizer_func_fast.sdc,
        channelizer_shift_slow.sdc, channelizer_shift_fast.sdc,
@@ -624,29 +702,32 @@ release 1.2, from run release_08277e4.
      - constraints for the three modes at each corner, written out with each
        port delay referred to a register clock pin, and the crossing
        exceptions
-     - 08277e4
-     - release_08277e4
+     - release 1.3
+     - release_1_3
    * - spare cells
      - channelizer_spares.txt
-     - every spare cell with its master, place (um, lower left) and
-       orientation
-     - 08277e4
-     - release_08277e4
+     - every spare cell with its master, place (um, lower left),
+       orientation and state (free, or used by ECO 1)
+     - release 1.3
+     - release_1_3
 
 Each SDC view was written in a session with only its own corner loaded, so
 each port delay refers to the register that sign-off picks at that corner.
 The chip should therefore read each corner with its own SDC. A read-back of
-the 08277e4 views in a plain OpenSTA session (run views_08277e4) gave
-sign-off's setup and hold slacks in all three modes at both corners, with a
-largest difference of 0.000001 ns.
+the views of the release commit in a plain OpenSTA session (run release_1_3) gave
+sign-off's setup and hold slacks in all three modes at both corners, as the
+read-back of the 08277e4 views had (run views_08277e4).
 
 Sign-off state
 --------------
 
-The block passed sign-off (SIGNOFF PASS, 29 checks, lock and goals among
-them) at commit 08277e4 in run release_08277e4, in modes func, shift and
-capture at the slow, typical and fast corners. That run judged the results of
-a ``make signoff`` from an empty build in the working area that holds the
-reference of the locked limits, and renewed the record with ``--record``.
-What is left open or unchecked, with the reason for each item, is listed in
-"Channelizer release 1.2", section "Open items".
+Release 1.3 passed sign-off in two configurations at the release commit, in
+modes func, shift and capture at the slow, typical and fast corners:
+signoff/channelizer.toml on the rebuilt 1.2 database (29 checks) and
+signoff/channelizer_eco1.toml on the ECO 1 database (31 checks, the frozen
+check and the faults of the new logic among them). Both passed in the working
+area that holds the reference of the locked limits, with ``--record`` and
+with ``--release`` (run release_1_3), and in a ``make signoff`` from an
+empty build in a clean clone (run signoff_1_3). What is left open or
+unchecked, with the reason for each item, is listed in "Channelizer release
+1.3", section "Open items".

@@ -7,9 +7,10 @@ overflow is the global router's; DRC counts the detailed router's markers.
 The record of each run is the file named in the first column.
 
 signoff.csv is generated: sign-off writes it on a run with ``--record``
-(``make signoff SIGNOFF_ARGS=--record``); the committed one comes from the run
-release_08277e4, the working-area run with ``--record`` on the results of
-commit 08277e4.
+(``make signoff SIGNOFF_ARGS=--record``). Its rows of channelizer come from
+run release_08277e4. Its rows of channelizer-eco1 come from a working-area
+run with ``--record`` of ECO 1's results before the release commit, with
+the same stage inputs; the release runs write them again.
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +400,26 @@ commit 08277e4.
    * - signoff_08277e4
      - 08277e4
      - make signoff from an empty build in a clean clone, empty HOME: SIGNOFF PASS, 29 checks; own checks pass
+     - +0.325
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 975,118
+
+   * - eco1_fault_08277e4
+     - 08277e4
+     - RTL and final netlist of release 1.2 with the extended reset_sample run: FAIL, 20 remaps lost at 10 resets; the patched RTL passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+   * - eco1_route
+     - fe6217a
+     - ECO 1 stage on the 1.2 database: 16 nets routed on Metal2 and Metal3, others held; masks Metal1 to Metal3 changed
      - +0.325
      - 0
      - +0.096

@@ -16,3 +16,20 @@ channelizer,setup_slack_ns,0.325024
 channelizer,synth_cells,91435
 channelizer,timed_endpoints,49594
 channelizer,wire_length_um,2.56939e+06
+channelizer-eco1,bench_bus_cycles,2
+channelizer-eco1,bench_cycles_per_frame,32
+channelizer-eco1,bench_latency_cycles,50
+channelizer-eco1,cell_area_um2,975118
+channelizer-eco1,core_area_um2,2.62345e+06
+channelizer-eco1,die_area_um2,2.67402e+06
+channelizer-eco1,excepted_endpoints,6644
+channelizer-eco1,exceptions,16
+channelizer-eco1,hold_slack_ns,0.096209
+channelizer-eco1,latency_spread_cycles,0
+channelizer-eco1,max_delays_ns,7.35
+channelizer-eco1,period_ns,7.35
+channelizer-eco1,power_mw,119.195
+channelizer-eco1,setup_slack_ns,0.325024
+channelizer-eco1,synth_cells,91310
+channelizer-eco1,timed_endpoints,49603
+channelizer-eco1,wire_length_um,2.56978e+06
