@@ -60,7 +60,9 @@ foreach net [$block getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set spef [file join $::env(FLOW_DIR) .. checks check_clocks.spef]
+    # Into the folder of this database's checks, so that the ECO's check
+    # neither needs nor overwrites the base's
+    set spef [file join $::env(CHECKS_DIR) check_clocks.spef]
     write_spef $spef
     read_spef $spef
     set parasitics "extracted"

@@ -46,7 +46,7 @@ check-fanout:
 check-clocks:
 	@test -f $(CLOCKS_DATABASE) || { echo "CLOCKS FAIL: no database $(CLOCKS_DATABASE)"; exit 1; }
 	@mkdir -p $(CHECKS)
-	DATABASE=$(CLOCKS_DATABASE) $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(CHECKS)/check_clocks.log | $(OPENROAD_QUIET)
+	DATABASE=$(CLOCKS_DATABASE) CHECKS_DIR=$(CHECKS) $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(CHECKS)/check_clocks.log | $(OPENROAD_QUIET)
 
 # Latency of the fullscale and slip runs
 check-latency: $(filter $(FINAL_NETLIST),$(LATENCY_NETLIST))
