@@ -649,7 +649,7 @@ database into build/eco1/handoff (``make handoff`` those of the 1.2 database
 into build/handoff). Each Liberty file is written in a session that has only
 its own corner loaded, and without the input driver and the output load of
 the SDC, so that neither is counted into the arcs. The views below are those
-of release 1.3, from the release commit and run release_1_3. Against the
+of release 1.3, from commit 78efbe1 and run release_1_3. Against the
 views of release 1.2 the LEF is equal, the Liberty values differ by at most
 16 ps (slow) and 6 ps (fast) on an arc, since one clk_fabric leaf carries one
 more register, and the SDCs refer some port delays to another register near
@@ -714,14 +714,14 @@ release_08277e4, hold for release 1.3 within those differences.
 Each SDC view was written in a session with only its own corner loaded, so
 each port delay refers to the register that sign-off picks at that corner.
 The chip should therefore read each corner with its own SDC. A read-back of
-the views of the release commit in a plain OpenSTA session (run release_1_3) gave
+the views of commit 78efbe1 in a plain OpenSTA session (run release_1_3) gave
 sign-off's setup and hold slacks in all three modes at both corners, as the
 read-back of the 08277e4 views had (run views_08277e4).
 
 Sign-off state
 --------------
 
-Release 1.3 passed sign-off in two configurations at the release commit, in
+Release 1.3 passed sign-off in two configurations at commit 78efbe1, in
 modes func, shift and capture at the slow, typical and fast corners:
 signoff/channelizer.toml on the rebuilt 1.2 database (29 checks) and
 signoff/channelizer_eco1.toml on the ECO 1 database (31 checks, the frozen

@@ -7,7 +7,7 @@ SG13G2 (level ``channelizer``). It has six two-port 256x32 SRAM macros and
 runs at 136 MHz on clk_sample and 100 MHz on clk_fabric. The processor places
 eight copies, one per uplink beam. Release 1.3 is the layout of release 1.2
 with ECO 1, a fix that changes five metal and via masks and nothing else. It
-is built from the release commit, and its views come from that commit's build,
+is built from commit 78efbe1, and its views come from that commit's build,
 judged in run release_1_3.
 
 Erratum of release 1.2
@@ -150,9 +150,9 @@ sets of views, runs the whole sign-off of both configurations
 (signoff/channelizer.toml and signoff/channelizer_eco1.toml) and the
 project's own checks on both databases, and fails if any part fails.
 In a clean clone with an empty build and an empty HOME, the 1.2 database
-and its views took 2 h 25 min (run signoff_1_3, beside other runs),
-ECO 1 with its views 15 minutes, and the two sign-off runs side by side
-24 minutes, with SIGNOFF PASS for both. Two builds gave every stage database
+and its views took 51 minutes (run signoff_1_3, beside other runs),
+ECO 1 with its views 5 minutes, and the two sign-off runs side by side
+20 minutes, with SIGNOFF PASS for both; the whole run took 86 minutes. Two builds gave every stage database
 and the ECO's DEFs equal. Each stage reruns only when the content of its
 inputs changes.
 
@@ -163,10 +163,10 @@ strmxor, GNU patch, Python 3 with NumPy, and the IHP SG13G2 kit.
 Figures
 -------
 
-The results of the release commit passed the whole sign-off in the working area
+The results of commit 78efbe1 passed the whole sign-off in the working area
 that holds the reference of the locked limits, lock and goals among the
 checks: signoff/channelizer_eco1.toml with 31 checks and
-signoff/channelizer.toml with 29, each in a run with ``--record`` and in a
+signoff/channelizer.toml with 29 (32 and 30 with the record compared), each in a run with ``--record`` and in a
 release run (run release_1_3). The project's own checks passed on both
 databases. The table gives the ECO 1 database, which is release 1.3; the
 rebuilt 1.2 database keeps the figures of release 1.2.
@@ -233,8 +233,8 @@ rebuilt 1.2 database keeps the figures of release 1.2.
      - 99.77%, 98.97%
    * - mutants killed, patched RTL
      - 26 of 30, 14 of 20
-     - 28 of 30, 20 of 20; the three faults of the new logic fail the
-       testbench
+     - 29 of 30 (3 more proved equivalent by sign-off, 1 set aside), 20 of
+       20; the three faults of the new logic fail the testbench
 
 Open items
 ----------
@@ -284,8 +284,9 @@ Timing models
   views_08277e4).
 
 Surviving mutants
-  Two mutants survive the testbench. Each is proved equivalent at the ports
-  by k-induction, one of them under stated assumptions.
+  One mutant of the release runs' draw survives the testbench
+  (tag_row_clock). It is proved equivalent at the ports by k-induction
+  under stated assumptions only.
 
 Scan capture
   The capture constraints rely on the ATPG rules in "Channelizer integration

@@ -8,9 +8,9 @@ The record of each run is the file named in the first column.
 
 signoff.csv is generated: sign-off writes it on a run with ``--record``
 (``make signoff SIGNOFF_ARGS=--record``). Its rows of channelizer come from
-run release_08277e4. Its rows of channelizer-eco1 come from a working-area
-run with ``--record`` of ECO 1's results before the release commit, with
-the same stage inputs; the release runs write them again.
+run release_08277e4, and its rows of channelizer-eco1 from a working-area
+run with ``--record`` of ECO 1's results before commit 78efbe1; both were
+written again unchanged in run release_1_3.
 
 .. list-table::
    :header-rows: 1
@@ -420,6 +420,26 @@ the same stage inputs; the release runs write them again.
    * - eco1_route
      - fe6217a
      - ECO 1 stage on the 1.2 database: 16 nets routed on Metal2 and Metal3, others held; masks Metal1 to Metal3 changed
+     - +0.325
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 975,118
+
+   * - release_1_3
+     - 78efbe1
+     - working area, built from empty: both configurations with --record and --release (30 and 32 checks), own checks, views read back, extra DRC rules on the ECO GDS (only density fails)
+     - +0.325
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 975,118
+
+   * - signoff_1_3
+     - 78efbe1
+     - make signoff from an empty build in a clean clone, empty HOME, 86 min: SIGNOFF PASS for channelizer (29 checks) and channelizer-eco1 (31); own checks on both
      - +0.325
      - 0
      - +0.096

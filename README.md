@@ -11,7 +11,7 @@ carrier can be split across gaps or rebuilt from fragments without a phase
 step. The block runs at 136 MHz (clk_sample) and 100 MHz (clk_fabric), with
 six two-port 256x32 SRAM macros.
 
-**Release 1.3** is the release commit: the layout of release 1.2 with ECO 1, a
+**Release 1.3** is commit 78efbe1: the layout of release 1.2 with ECO 1, a
 fix that changes the masks Metal1, Via1, Metal2, Via2 and Metal3 only. Its
 `make signoff` from an empty build gave SIGNOFF PASS for both
 configurations, channelizer (the rebuilt 1.2 database) and channelizer-eco1
@@ -30,7 +30,7 @@ so it is lost without an event. The extended reset_sample run of ECO 1 loses
 
 ![layout](doc/images/signoff_routed.png)
 
-Signal routing of the ECO 1 database of the release commit (supply grid hidden;
+Signal routing of the ECO 1 database of commit 78efbe1 (supply grid hidden;
 the six SRAM macros are the dark blocks), drawn by flow/route_images.tcl.
 The shapes that ECO 1 changed, drawn from the XOR of the two GDS files over
 a box of 143 by 138 um round the island, are in
@@ -38,13 +38,17 @@ a box of 143 by 138 um round the island, are in
 
 ## Status
 
-The release commit's `make signoff` from an empty build in a clean clone,
-with an empty HOME, and its `--record` and `--release` runs in the working
-area, where the locked limits' reference lies, are recorded in
-`runs/signoff_1_3.rst` and `runs/release_1_3.rst`, which land after the
-release commit and name it. Until they land, the figures below are those of
-working-area runs of ECO 1 with the same stage inputs, which those records
-repeat or correct. The RTL in rtl/ is that of release 1.2, and
+**SIGNOFF PASS** at commit 78efbe1, release 1.3, for channelizer (29
+checks) and channelizer-eco1 (31 checks, frozen, goals and the three faults
+of the new logic among them), with nothing pending: `make signoff` from an
+empty build in a clean clone with an empty HOME, in one run of 86 minutes,
+and every own check passed on both databases (`runs/signoff_1_3.rst`). The
+same results, built from empty in the working area where the locked limits'
+reference lies, passed with lock and goals among the checks, with `--record`
+and with `--release` (30 and 32 checks, `runs/release_1_3.rst`); the two
+builds are equal file for file but for dates and source paths. Commit
+45684d1, after the release, fixes the own clock check's SPEF path, which
+only broke `make eco1-checks` run alone. The RTL in rtl/ is that of release 1.2, and
 ECO 1 changes it through the patch in eco/. The table gives the
 specification's targets against the measured results of release 1.3, with
 the run that gave each figure.
@@ -78,7 +82,7 @@ the run that gave each figure.
 | DRC, the kit's extra rules | no marker | 0 markers from the main and extra decks on the ECO 1 GDS, run once outside `make signoff` | release_1_3 | met |
 | DRC, density | no marker | every metal layer under its minimum, since the block carries no metal fill | release_1_3 | open, fill left to the chip |
 | Line and branch coverage, patched RTL | 90% | 99.77% lines, 98.97% branches | release_1_3 | met |
-| Mutants, patched RTL | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; the three faults of the new logic each fail the testbench | release_1_3 | met |
+| Mutants, patched RTL | 26 of 30, 14 of 20 | 29 of 30 (3 more proved equivalent by sign-off, 1 set aside), 20 of 20; the three faults of the new logic each fail the testbench | release_1_3 | met |
 
 The base configuration (signoff/channelizer.toml) judges the rebuilt 1.2
 database, with the figures of release 1.2 (`runs/release_08277e4.rst`).
@@ -101,9 +105,6 @@ database, with the figures of release 1.2 (`runs/release_08277e4.rst`).
 - No mutant of the random draw fell in ECO 1's logic; the three faults of
   the ECO's configuration (write_open out of reset high, never set again,
   left out of fifo_open) each fail the testbench instead.
-- `.ci/run` took 24 minutes with the CI inputs of the release commit on a shared
-  machine, over the 20 minutes aimed at; the ECO's function checks add
-  about 3 minutes.
 - The islands carry no spare antenna diodes; ECO 1 needed none (0 antenna
   violations). The hand-off does not list clock leaves with a free load;
   the ECO stage finds one by query. Along the routing grid the farthest
@@ -132,9 +133,11 @@ database, with the figures of release 1.2 (`runs/release_08277e4.rst`).
   holds the locked limits' reference, so `make signoff` in a clean clone
   does not compare the lock. The release's results were judged again in the
   working area, where lock and goals passed.
-- Two mutants survive the testbench (`runs/function.rst`). Both are proved
-  equivalent at the ports by `tests/mutant_proofs/run_proofs.sh`, one under
-  stated assumptions.
+- One mutant of the release runs' draw survives the testbench: the inverted
+  clock at a fragment queue tag row's gate (tag_row_clock). Sign-off proved
+  three others equivalent. tag_row_clock is proved equivalent at the ports by
+  `tests/mutant_proofs/run_proofs.sh` under stated assumptions only
+  (`runs/function.rst`, `tests/mutant_proofs/README.md`).
 - Two arms of the remap crossing's flush logic stay unreached: one needs a
   nonzero read pointer copy after a flush, which only a random start gives,
   and one is a default that no state reaches. The reset synchronizer's scan
@@ -164,19 +167,18 @@ mutants through `signoff run --only lock,design,bench,coverage,mutants`, the
 proofs of the surviving mutants
 (`make mutant-proofs`, SBY with Yices), the flow through global placement
 with its checks, `signoff run --early` on the placed database, the floorplan
-check and the four-state reset check. With the CI inputs of the release commit,
-`.ci/run` passed in a clean clone with an empty HOME in 24 min 17 s, on a
-machine shared with a flow and two sign-off runs; the ECO's part took about
-3 minutes of it. At
+check and the four-state reset check. With the CI inputs of commit 78efbe1,
+`.ci/run` passed in a clean clone with an empty HOME in 12 min 9 s (14:22
+to 14:34), beside a flow and two sign-off runs. At
 commit 9be778f, without the ECO and on a quieter machine, it took 552 s.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, applies
 ECO 1 (the patched sources, their synthesis, the metal-only stage and its
 views), runs the whole sign-off of both configurations side by side and the
 project's own checks on both databases, and fails if any part fails. In the
-clean clone of release 1.3 the 1.2 database with its views took 2 h 25 min,
-ECO 1 with its views 15 minutes, both sign-off runs 24 minutes and the own
-checks on both databases 17 minutes; the record of the release's run is `runs/signoff_1_3.rst`.
+clean clone of release 1.3 it took 86 minutes: the 1.2 database with its
+views 51 minutes, ECO 1 with its views 5, both sign-off runs 20 and the own
+checks on both databases 9 (`runs/signoff_1_3.rst`, beside other runs).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, against
 which sign-off's `record` check holds later runs. Each stage reruns only when
 the content of its inputs changes, so after a change to one stage only that
