@@ -18,7 +18,7 @@ configurations, channelizer (the rebuilt 1.2 database) and channelizer-eco1
 (the ECO 1 database), in the modes func, shift and capture, and every own
 check passed on both databases. The views of `make eco1-handoff` at that
 commit are the ones handed to the chip (`doc/release.rst`). Commits after it
-change only documents and run records. Release 1.2 was commit 08277e4, and
+change documents and run records, and one own check's output path (45684d1). Release 1.2 was commit 08277e4, and
 release 1.1 commit c34804c.
 
 **Erratum of release 1.2.** A remap for this beam that arrives on bus_in in
