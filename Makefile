@@ -139,18 +139,14 @@ include flow/backend.mk
 # The project's own checks on the final database and netlist
 include scripts/checks.mk
 include scripts/views.mk
-include eco/eco.mk
 
 # CI
-# ECO 1's patched RTL and testbench with coverage and mutants, then the
-# base's testbench with coverage and mutants, the flow through global placement with its
-# checks, the early sign-off run on the placed database and the four-state
-# reset check on the synthesized netlist, and the proofs of the surviving
-# mutants. Each signoff run --only gets its own output folder, since a run
-# empties it.
+# The testbench with coverage and mutants, the flow through global
+# placement with its checks, the early sign-off run on the placed database,
+# the four-state reset check on the synthesized netlist and the proofs of
+# the surviving mutants. Each signoff run --only gets its own output folder,
+# since a run empties it.
 ci:
-	$(MAKE) --no-print-directory eco1-src
-	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco1-function
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 	$(MAKE) --no-print-directory mutant-proofs
 	$(MAKE) --no-print-directory ci-place

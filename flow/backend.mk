@@ -125,28 +125,17 @@ $(filter-out %.lib %.sdc %.gds,$(HANDOFF_VIEWS)): $(FLOW)/final.odb
 handoff: $(HANDOFF_VIEWS)
 
 # Sign-off
-# The whole flow to GDS, ECO 1 on its database, the sign-off command for
-# both and the project's own checks on both. SIGNOFF_CHECKS lists the make
-# targets of those checks. Every part runs even if one before it fails, and
-# the target fails if any does. The two sign-off runs go side by side, each
-# into its own log. SIGNOFF_ARGS=--record renews runs/signoff.csv from these
-# runs, so with arguments they go one after the other.
+# The whole flow to GDS, the sign-off command and the project's own checks
+# (SIGNOFF_CHECKS lists their make targets). Every part runs even if one
+# before it fails, and the target fails if any does. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv from this run.
 SIGNOFF_OUT := $(BUILD)/signoff/channelizer
-SIGNOFF_CHECKS ?= checks eco1-checks
+SIGNOFF_CHECKS ?= checks
 SIGNOFF_ARGS ?=
 
-signoff: handoff eco1-handoff eco1-synth
+signoff: handoff
 	status=0; \
-	if [ -z "$(SIGNOFF_ARGS)" ]; then \
-	  signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(BUILD)/signoff-channelizer.log 2>&1 & base=$$!; \
-	  signoff run $(ECO1_SIGNOFF_CONFIG) --out $(ECO1_SIGNOFF_OUT) > $(BUILD)/signoff-channelizer-eco1.log 2>&1 & eco=$$!; \
-	  wait $$base || status=1; \
-	  wait $$eco || status=1; \
-	  cat $(BUILD)/signoff-channelizer.log $(BUILD)/signoff-channelizer-eco1.log; \
-	else \
-	  signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	  signoff run $(ECO1_SIGNOFF_CONFIG) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	fi; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

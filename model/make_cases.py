@@ -1041,8 +1041,8 @@ Each hex file starts with a comment line and then holds one value per line.
 | File | Line |
 |---|---|
 | setup.hex | sample cycles, bus entries, beam_id, epochs, latency flag, throughput flag, entry of the word that may be dropped in a flush (all ones for none), initial fabric reset cycles, slips, expected slot samples, fewest and most drops among the words that may be dropped |
-| samples.hex | one sample cycle: rst_sample_n, in_valid, in_frame, a zero bit, in_i, in_q |
-| bus.hex | kind (1 bus word, 2 fabric reset), expected drop event (0 none, 1 must, 2 may, 3 decides the branch), fabric cycle, word or reset length |
+| samples.hex | one sample cycle: how late rst_sample_n falls (sixteenths of a period after the clk_sample falling edge), rst_sample_n, in_valid, in_frame, a zero bit, in_i, in_q |
+| bus.hex | kind (1 bus word, 2 fabric reset), expected drop event (0 none, 1 must, 2 may, 3 decides the branch, 4 at a sample reset), fabric cycle, word or reset length |
 | epochs.hex | aligning strobe cycle, end cycle, index of its first frame in frames.hex, frames from frame 16 on |
 | frames.hex | one slot sample (I, Q) of every valid frame, epoch after epoch |
 | frames_dropped.hex | the same with the flagged word dropped |
@@ -1052,6 +1052,13 @@ An epoch runs from an aligning strobe to the next reset or slip. Input frame
 0 of an epoch starts with its strobe, and output frame 16 is its first valid
 one. Remap words for other beams and other bus words are added by the
 testbench in every fabric cycle that has no entry here.
+
+A remap with drop code 4 is placed at a sample reset and is never applied.
+The testbench judges its event from where the word lands against the fall
+and rise of rst_sample_n. After its first reset, reset_sample has ten more,
+at five phases against clk_fabric and seven against clk_sample, with such a
+remap in each of nine fabric cycles around the fall and at the first two
+edges after the rise. The FIFO holds two queued remaps at five of them.
 """
 
 
@@ -1063,10 +1070,16 @@ def main():
     arguments = parser.parse_args()
     out = pathlib.Path(arguments.out)
 
+    # reset_sample is this file's run with remaps at ten more sample resets
+    import reset_window
+
     reports = []
     for builder in BUILDERS:
         name = builder.__name__
         if arguments.only and name not in arguments.only:
+            continue
+        if name == "reset_sample":
+            reports.append(reset_window.extend(out / name, arguments.verbose))
             continue
         for attempt in range(40):
             try:

@@ -48,6 +48,16 @@ module channelizer (
     .reset_n_out (fabric_reset_n)
   );
 
+  // The sample reset as the write side of the remap FIFO sees it
+  logic sample_reset_fabric_n;
+
+  reset_sync u_sample_reset_fabric (
+    .clk         (clk_fabric),
+    .reset_n_in  (rst_sample_n),
+    .test_mode   (test_mode),
+    .reset_n_out (sample_reset_fabric_n)
+  );
+
   // Sample input and tap history
   logic                  history_write;
   logic [7:0]            history_address;
@@ -267,6 +277,7 @@ module channelizer (
   logic         fifo_push;
   logic [104:0] fifo_payload;
   logic         fifo_ready;
+  logic         fifo_open;
 
   passthrough_bus u_passthrough_bus (
     .clk             (clk_fabric),
@@ -277,21 +288,23 @@ module channelizer (
     .evt_config_drop (evt_config_drop),
     .fifo_push       (fifo_push),
     .fifo_payload    (fifo_payload),
-    .fifo_ready      (fifo_ready)
+    .fifo_ready      (fifo_open)
   );
 
   remap_crossing u_remap_crossing (
-    .clk_fabric     (clk_fabric),
-    .fabric_reset_n (fabric_reset_n),
-    .clk_sample     (clk_sample),
-    .sample_reset_n (sample_reset_n),
-    .scan_en        (scan_en),
-    .fifo_push      (fifo_push),
-    .fifo_payload   (fifo_payload),
-    .fifo_ready     (fifo_ready),
-    .remap_valid    (remap_valid),
-    .remap_payload  (remap_payload),
-    .remap_pop      (remap_pop)
+    .clk_fabric            (clk_fabric),
+    .fabric_reset_n        (fabric_reset_n),
+    .clk_sample            (clk_sample),
+    .sample_reset_n        (sample_reset_n),
+    .sample_reset_fabric_n (sample_reset_fabric_n),
+    .scan_en               (scan_en),
+    .fifo_push             (fifo_push),
+    .fifo_payload          (fifo_payload),
+    .fifo_ready            (fifo_ready),
+    .fifo_open             (fifo_open),
+    .remap_valid           (remap_valid),
+    .remap_payload         (remap_payload),
+    .remap_pop             (remap_pop)
   );
 
   // Scan chains are stitched in the layout flow; until then the outputs are low

@@ -9,10 +9,12 @@ module remap_crossing (
   input  logic         fabric_reset_n,
   input  logic         clk_sample,
   input  logic         sample_reset_n,
+  input  logic         sample_reset_fabric_n,
   input  logic         scan_en,
   input  logic         fifo_push,
   input  logic [104:0] fifo_payload,
   output logic         fifo_ready,
+  output logic         fifo_open,
   output logic         remap_valid,
   output logic [104:0] remap_payload,
   input  logic         remap_pop
@@ -37,6 +39,7 @@ module remap_crossing (
   logic         flush_ack_seen;
   logic         read_halted_seen;
   logic [3:0]   read_gray_seen;
+  logic         write_open;
 
   logic [7:0][104:0] fifo_words;
 
@@ -166,6 +169,22 @@ module remap_crossing (
       fifo_ready <= (write_state_next == RUN) & ~full_next;
     end
   end
+
+  // Write side closed by a sample reset
+  // read_halted takes two fabric edges to arrive here, and fifo_ready falls
+  // one edge later. write_open closes the FIFO at the fall of rst_sample_n,
+  // through the sample reset's own synchronizer in this domain, and opens
+  // again only once read_halted_seen has taken over. A remap in that window
+  // is dropped with an event.
+  always_ff @(posedge clk_fabric or negedge sample_reset_fabric_n) begin
+    if (!sample_reset_fabric_n) begin
+      write_open <= 1'b0;
+    end else if (read_halted_seen) begin
+      write_open <= 1'b1;
+    end
+  end
+
+  assign fifo_open = fifo_ready & write_open;
 
   // Pointers and the request have no asynchronous reset. They change only on
   // a clock edge of their own domain, also while that domain is in reset.

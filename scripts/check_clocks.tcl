@@ -60,8 +60,7 @@ foreach net [$block getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    # Into the folder of this database's checks, so that the ECO's check
-    # neither needs nor overwrites the base's
+    # Into the folder of this database's checks
     set spef [file join $::env(CHECKS_DIR) check_clocks.spef]
     write_spef $spef
     read_spef $spef

@@ -13,7 +13,7 @@ run of the testbench (`+test=NAME`) reads the directory of its name.
 | burst | eight back-to-back remaps, a longer burst, delay 15, other words | 2698 | 68 | bus_cycles, cycles_per_frame |
 | collision | two bins on one queue entry, across frames and within a frame | 2570 | 64 | bus_cycles, cycles_per_frame |
 | fullscale | full-scale inputs through every saturating rounding, delays at zero | 4650 | 129 | bus_cycles, cycles_per_frame, latency_cycles |
-| reset_sample | sample reset alone in mid-traffic, accesses in the first cycles after it | 2740 | 52 | bus_cycles |
+| reset_sample | sample reset alone in mid-traffic, accesses in the first cycles after it, remaps at ten more falls | 12386 | 182 | bus_cycles |
 | reset_parity | delay-14 remap right after a sample reset, reset phase moved by 16 samples | 2758 | 36 | bus_cycles |
 | reset_fabric | fabric reset alone in mid-traffic, accesses in the first cycle after it | 2698 | 68 | bus_cycles |
 | slip | realignment on a misplaced strobe, hunts after a missing sample and strobe | 3818 | 50 | bus_cycles, cycles_per_frame, latency_cycles |
@@ -24,8 +24,8 @@ Each hex file starts with a comment line and then holds one value per line.
 | File | Line |
 |---|---|
 | setup.hex | sample cycles, bus entries, beam_id, epochs, latency flag, throughput flag, entry of the word that may be dropped in a flush (all ones for none), initial fabric reset cycles, slips, expected slot samples, fewest and most drops among the words that may be dropped |
-| samples.hex | one sample cycle: rst_sample_n, in_valid, in_frame, a zero bit, in_i, in_q |
-| bus.hex | kind (1 bus word, 2 fabric reset), expected drop event (0 none, 1 must, 2 may, 3 decides the branch), fabric cycle, word or reset length |
+| samples.hex | one sample cycle: how late rst_sample_n falls (sixteenths of a period after the clk_sample falling edge), rst_sample_n, in_valid, in_frame, a zero bit, in_i, in_q |
+| bus.hex | kind (1 bus word, 2 fabric reset), expected drop event (0 none, 1 must, 2 may, 3 decides the branch, 4 at a sample reset), fabric cycle, word or reset length |
 | epochs.hex | aligning strobe cycle, end cycle, index of its first frame in frames.hex, frames from frame 16 on |
 | frames.hex | one slot sample (I, Q) of every valid frame, epoch after epoch |
 | frames_dropped.hex | the same with the flagged word dropped |
@@ -35,3 +35,10 @@ An epoch runs from an aligning strobe to the next reset or slip. Input frame
 0 of an epoch starts with its strobe, and output frame 16 is its first valid
 one. Remap words for other beams and other bus words are added by the
 testbench in every fabric cycle that has no entry here.
+
+A remap with drop code 4 is placed at a sample reset and is never applied.
+The testbench judges its event from where the word lands against the fall
+and rise of rst_sample_n. After its first reset, reset_sample has ten more,
+at five phases against clk_fabric and seven against clk_sample, with such a
+remap in each of nine fabric cycles around the fall and at the first two
+edges after the rise. The FIFO holds two queued remaps at five of them.
