@@ -69,6 +69,10 @@ export NUM_CORES = 4
 # share of the core. The die is a 1.5:1 rectangle, long side east-west.
 export CORE_UTILIZATION  = 53
 export CORE_ASPECT_RATIO = 1.5
+# The core that the first synthesis sized for 53% (release 1.0 to 1.3),
+# kept as it is so that the outline, pins and macros do not move
+export CORE_WIDTH  = 1988.64
+export CORE_HEIGHT = 1319.22
 
 # Two rows and sixteen sites between die and core, so that the core keeps
 # the track grid

@@ -22,9 +22,10 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
     remove_buffers
 }
 
-# Core size
-# Every flip-flop is counted at its scan twin's area, because 02_scan_replace
-# swaps them before placement.
+# Core size and utilization
+# The core is fixed, so that the chip's floorplan stays put from one spin to
+# the next. Every flip-flop is counted at its scan twin's area, because
+# 02_scan_replace swaps them before placement.
 set cell_area 0.0
 set macro_area 0.0
 set flops 0
@@ -53,15 +54,8 @@ set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
-set aspect $::env(CORE_ASPECT_RATIO)
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-
-# Die height from (aspect * h - 2 mx) (h - 2 my) = core area
-set b [expr {2 * $margin_x + 2 * $aspect * $margin_y}]
-set c [expr {4 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
