@@ -165,6 +165,13 @@ set moved_to_pins [move_beside_pins read]
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_PORT_MARGIN)}] \
     -repair_tns 100 -verbose
+
+# Power recovery
+# Cells on paths with slack are sized down, with the setup margin above
+# kept, before hold repair so that hold sees the final sizes.
+repair_timing -recover_power $::env(ECO_RECOVER_POWER) \
+    -setup_margin [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_PORT_MARGIN)}] -verbose
+puts [format "ECO: after power recovery, setup %.3f ns (slow)" [worst max slow]]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Hold left under the margin

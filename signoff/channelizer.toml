@@ -27,6 +27,11 @@ sdc = ["constraints/capture.sdc"]
 [power]
 workload = "test=workload"
 
+# Release 1.4 draws 10% less than release 1.3 (119.2 mW) on the same run
+[[goal]]
+figure = "power_mw"
+max = 107.0
+
 # Scan chains are stitched by location after placement (08_scan_chains), so
 # the RTL has the ports with scan_out tied low and the layout has the chains.
 [[inserted]]
