@@ -310,20 +310,34 @@ dropped, and evt_config_drop pulses. That logic sits in the fabric domain,
 outside the sample reset. The sample reset sets read_halted at once, but the
 write side sees it only through a two-stage synchronizer, and fifo_ready falls
 one edge after that. To close that window, the write side has a register of
-its own, write_open, which the synchronized sample reset clears
-asynchronously. The FIFO takes a push only while fifo_ready and write_open
-are both high. write_open is set again at the first clk_fabric edge at which
-read_halted_seen is high, and from that edge on fifo_ready is low until the
-flush has finished. Its release from reset is therefore never the only thing
-that lets a push through. A remap sent just after a sample reset is thus
-never lost without an event.
+its own, write_open. The sample reset reaches it through a reset synchronizer
+of the fabric domain (u_sample_reset_fabric, asserted with rst_sample_n and
+released on the second clk_fabric edge after its rise), which clears
+write_open asynchronously. The FIFO takes a push only while fifo_ready and
+write_open are both high. write_open is set again at the first clk_fabric
+edge after that release at which read_halted_seen is high, and from that
+edge on fifo_ready is low until the flush has finished. Its release from
+reset is therefore never the only thing that lets a push through. A remap
+sent just after a sample reset is thus never lost without an event.
 
 A remap already in stage one when the reset falls meets an asynchronous
 change of write_open in the cycle before its push. It is either dropped with
 an event or pushed and then lost in the flush, and the interface allows
 either. Release 1.2 lacked write_open, so it lost the remaps of the first two
-or three fabric cycles after the fall without an event. ECO 1 adds the
-register from a spare island, in metal only.
+or three fabric cycles after the fall without an event. Release 1.3 added
+the register from a spare island in metal only (ECO 1), cleared by the
+sample domain's own synchronized reset, and release 1.4 has it in the RTL
+with the fabric domain's synchronizer above, so both resets reach each
+domain only through that domain's reset_sync.
+
+write_open is set only while read_halted is seen, so it relies on both
+synchronizers seeing the same reset. A low pulse on rst_sample_n shorter than
+a flip-flop's minimum reset pulse could clear one and miss the other, and the
+write side would then stay closed until the next sample reset. The interface
+asks each reset port to be held low for at least one period of its own clock
+(7.35 ns for rst_sample_n), far above the flip-flops' minimum, and the bench
+run reset_minimum holds rst_sample_n low for exactly that long at several
+phases of clk_fabric.
 
 Units
 -----
@@ -504,8 +518,9 @@ take their test enable from scan_en, so in capture each gate follows its own
 enable as in ``func``, and the macros' memory enables follow the logic, so the
 SRAMs read and write. What capture adds to the other two modes is the reset
 bypass under functional clocking. rst_sample_n and rst_fabric_n reach the
-reset pin of every flip-flop in their domain, where in ``func`` they reach
-only the two reset_sync stages. We therefore give each reset port the same
+reset pin of every flip-flop in their domain, and rst_sample_n also that of
+write_open in the fabric domain, where in ``func`` they reach only the
+reset_sync stages. We therefore give each reset port the same
 input budget as the other ports (0 to 10 ns against its own clock) and time
 recovery and removal at every flip-flop, together with the paths on which the
 reset is used as data, for example into the clock gates' enables. The
@@ -577,10 +592,16 @@ Changes after the freeze:
        register does not stop the merge once synthesis splits it into bits.
    * - ECO 1, after release 1.2: the register write_open in remap_crossing
        and fifo_open = fifo_ready and write_open at the snoop ("Resets").
-       It is a patch in eco/, applied to a copy under build/, so rtl/ stays
-       as released, and the layout gets it from spare cells in metal only.
+       In release 1.3 it was a patch applied to a copy of the RTL, and the
+       layout got it from spare cells in metal only.
      - The failing run eco1_fault_08277e4: remaps on bus_in in the first
        fabric cycles after rst_sample_n falls were lost without an event.
+   * - Release 1.4: ECO 1 in the RTL, with write_open cleared through the
+       fabric domain's reset synchronizer of rst_sample_n
+       (u_sample_reset_fabric) and the bench run reset_sample with its
+       extended case in tests/cases.
+     - In release 1.3 the clear came from the sample domain's synchronized
+       reset, a crossing that sign-off accepted on its written reason alone.
 
 Floorplan
 ---------
