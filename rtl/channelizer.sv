@@ -129,6 +129,7 @@ module channelizer (
   streaming_fft u_streaming_fft (
     .clk            (clk_sample),
     .reset_n        (sample_reset_n),
+    .scan_en        (scan_en),
     .branch_valid   (branch_valid),
     .branch_first   (branch_first),
     .branch_restart (branch_restart),

@@ -9,6 +9,7 @@ module fft_sdf_stage #(
 ) (
   input  logic               clk,
   input  logic               reset_n,
+  input  logic               scan_en,
   input  logic               start_now,
   input  logic               start_next,
   input  logic               lower_start_next,
@@ -118,13 +119,8 @@ module fft_sdf_stage #(
   end
 
   // butterfly
-  logic signed [15:0] delay_real [0:SPAN-1];
-  logic signed [15:0] delay_imag [0:SPAN-1];
   logic signed [15:0] early_real;
   logic signed [15:0] early_imag;
-
-  assign early_real = delay_real[SPAN-1];
-  assign early_imag = delay_imag[SPAN-1];
 
   // Halving rounds to nearest even by adding bit 1 of the exact result
   // before the shift, which keeps it to one carry chain.
@@ -159,21 +155,98 @@ module fft_sdf_stage #(
   assign difference_imag = halve(difference_total_imag);
 
   // delay line
-  always_ff @(posedge clk) begin
+  logic signed [15:0] store_real;
+  logic signed [15:0] store_imag;
+
+  always_comb begin
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
       if (store_difference[bit_index / GROUP_BITS]) begin
-        delay_real[0][bit_index] <= difference_real[bit_index];
-        delay_imag[0][bit_index] <= difference_imag[bit_index];
+        store_real[bit_index] = difference_real[bit_index];
+        store_imag[bit_index] = difference_imag[bit_index];
       end else begin
-        delay_real[0][bit_index] <= in_real[bit_index];
-        delay_imag[0][bit_index] <= in_imag[bit_index];
+        store_real[bit_index] = in_real[bit_index];
+        store_imag[bit_index] = in_imag[bit_index];
       end
     end
-    for (int index = 1; index < SPAN; index++) begin
-      delay_real[index] <= delay_real[index-1];
-      delay_imag[index] <= delay_imag[index-1];
+  end
+
+  // In stages 1 and 2 all but the last three places form a ring of words,
+  // each behind its own clock gate. We write the new element over the oldest
+  // word, which moves on into the last three places in the same cycle. Those
+  // stay a shift register, so the tap and the butterfly read flip-flops as
+  // before and only the ring's read mux is added, in front of a register.
+  logic signed [15:0] delay_real [0:SPAN-1];
+  logic signed [15:0] delay_imag [0:SPAN-1];
+
+  if (SPAN >= 8) begin : g_ring
+    localparam int RING = SPAN - 3;
+
+    logic [SPAN_BITS-1:0]  write_address;
+    logic [RING-1:0]       write_select;
+    logic [RING-1:0][15:0] ring_real;
+    logic [RING-1:0][15:0] ring_imag;
+    logic signed [15:0]    oldest_real;
+    logic signed [15:0]    oldest_imag;
+
+    // The address runs on in every cycle, as the shift register would
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        write_address <= '0;
+      end else if (write_address == SPAN_BITS'(RING - 1)) begin
+        write_address <= '0;
+      end else begin
+        write_address <= write_address + 1'b1;
+      end
+    end
+
+    assign write_select = RING'(1) << write_address;
+
+    for (genvar word = 0; word < RING; word++) begin : g_word
+      logic word_clock;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_select[word]),
+        .test_enable (scan_en),
+        .gated_clk   (word_clock)
+      );
+
+      always_ff @(posedge word_clock) begin
+        ring_real[word] <= store_real;
+        ring_imag[word] <= store_imag;
+      end
+    end
+
+    always_comb begin
+      oldest_real = '0;
+      oldest_imag = '0;
+      for (int word = 0; word < RING; word++) begin
+        oldest_real = oldest_real | ({16{write_select[word]}} & ring_real[word]);
+        oldest_imag = oldest_imag | ({16{write_select[word]}} & ring_imag[word]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      delay_real[RING] <= oldest_real;
+      delay_imag[RING] <= oldest_imag;
+      for (int index = RING + 1; index < SPAN; index++) begin
+        delay_real[index] <= delay_real[index-1];
+        delay_imag[index] <= delay_imag[index-1];
+      end
+    end
+  end else begin : g_shift
+    always_ff @(posedge clk) begin
+      delay_real[0] <= store_real;
+      delay_imag[0] <= store_imag;
+      for (int index = 1; index < SPAN; index++) begin
+        delay_real[index] <= delay_real[index-1];
+        delay_imag[index] <= delay_imag[index-1];
+      end
     end
   end
+
+  assign early_real = delay_real[SPAN-1];
+  assign early_imag = delay_imag[SPAN-1];
 
   // Rotation of the lower outputs. The rotation starts two cycles before its
   // result is due, so it reads the delay line two places early.

@@ -7,6 +7,7 @@
 module streaming_fft (
   input  logic               clk,
   input  logic               reset_n,
+  input  logic               scan_en,
   input  logic               branch_valid,
   input  logic               branch_first,
   input  logic               branch_restart,
@@ -59,6 +60,7 @@ module streaming_fft (
     ) u_stage (
       .clk              (clk),
       .reset_n          (reset_n),
+      .scan_en          (scan_en),
       .start_now        (start_now),
       .start_next       (start_next),
       .lower_start_next (lower_start_next),
