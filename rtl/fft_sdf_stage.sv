@@ -25,29 +25,31 @@ module fft_sdf_stage #(
   localparam int SPAN_BITS = 5 - STAGE;
   localparam int SPAN = 1 << SPAN_BITS;
   localparam int LOWER_BITS = (SPAN_BITS > 0) ? SPAN_BITS : 1;
+  localparam int PHASE_BITS = SPAN_BITS + 1;
   localparam int GROUPS = 8;
   localparam int GROUP_BITS = 16 / GROUPS;
 
   // Position of the element at the input. Element 0 of a frame comes with
   // start_now in stage 1 and is announced a cycle ahead by start_next in the
-  // later stages.
-  logic [4:0] frame_phase;
-  logic [4:0] position_next;
+  // later stages. Only the half select is read, so the count stops at that
+  // bit, and the bits above it would only count themselves.
+  logic [PHASE_BITS-1:0] frame_phase;
+  logic [PHASE_BITS-1:0] position_next;
 
   always_comb begin
     if (start_next) begin
-      position_next = 5'd0;
+      position_next = '0;
     end else if (start_now) begin
-      position_next = 5'd1;
+      position_next = PHASE_BITS'(1);
     end else begin
-      position_next = frame_phase + 5'd1;
+      position_next = frame_phase + 1'b1;
     end
   end
 
   (* keep *)
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      frame_phase <= 5'd0;
+      frame_phase <= '0;
     end else begin
       frame_phase <= position_next;
     end
