@@ -81,9 +81,37 @@ module fragment_queue (
     .b_read_data  (odd_macro_data)
   );
 
-  // Read data arrives 5.3 ns after the clock, so it goes straight into a flop
+  // Read data arrives 5.3 ns after the clock, so it goes straight into a flop.
+  // The reader takes each macro's data only in the cycle after a read of that
+  // macro, which is every second cycle, so each capture register is clocked
+  // only then.
+  logic [1:0] read_done;
+  logic       even_capture_clock;
+  logic       odd_capture_clock;
+
   always_ff @(posedge clk) begin
+    read_done <= read_hit;
+  end
+
+  clock_gate u_even_capture_gate (
+    .clk         (clk),
+    .enable      (read_done[0]),
+    .test_enable (scan_en),
+    .gated_clk   (even_capture_clock)
+  );
+
+  clock_gate u_odd_capture_gate (
+    .clk         (clk),
+    .enable      (read_done[1]),
+    .test_enable (scan_en),
+    .gated_clk   (odd_capture_clock)
+  );
+
+  always_ff @(posedge even_capture_clock) begin
     even_read_data <= even_macro_data;
+  end
+
+  always_ff @(posedge odd_capture_clock) begin
     odd_read_data <= odd_macro_data;
   end
 
