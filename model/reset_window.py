@@ -1,4 +1,4 @@
-"""The run reset_sample extended by remaps around ten more sample resets, for model/make_cases.py."""
+"""Runs with remaps around the fall and rise of rst_sample_n (reset_sample, reset_minimum), for model/make_cases.py."""
 
 import pathlib
 import tempfile
@@ -48,11 +48,11 @@ def fabric_phase(time_ns):
     return (time_ns - cases.FABRIC_FIRST_EDGE_NS) % cases.FABRIC_PERIOD_NS
 
 
-def samples_for_phase(run, target, sixteenths):
-    """Samples to add so that a reset starting after them falls closest to `target` ns after a fabric edge."""
+def samples_for_phase(run, target, sixteenths, skip=0):
+    """Samples to add so that a reset starting `skip` lines after them falls closest to `target` ns after a fabric edge."""
     best = None
     for count in range(100):
-        phase = fabric_phase(port_time(run.line() + 2 * count, sixteenths))
+        phase = fabric_phase(port_time(run.line() + 2 * count + skip, sixteenths))
         error = abs(phase - target)
         if best is None or error < best[0] - 1e-9:
             best = (error, count)
@@ -207,6 +207,141 @@ def extend(directory, verbose=False):
 
     if verbose:
         print(f"  reset_sample: base attempt {attempt}, {extra} samples before the window resets")
+        for cycle, word, note in window:
+            print(f"  {cycle:6d} {note}")
+    return report
+
+
+# Minimum reset
+# rst_sample_n is low for one sample line, exactly one clk_sample period. Each
+# entry gives the fabric phase of the fall (ns) and whether two remaps wait
+# in the FIFO when it comes.
+MINIMUM_RESETS = (
+    (0.4, False),
+    (0.9, True),
+    (1.4, False),
+    (1.9, True),
+    (2.3, False),
+    (3.3, True),
+    (4.3, False),
+    (5.3, True),
+    (6.3, False),
+    (8.0, True),
+    (9.0, False),
+    (9.6, True),
+)
+MINIMUM_FIRST_FRAMES = 24
+MINIMUM_EPOCH_FRAMES = 22
+EDGE_CLEARANCE_NS = 0.2
+
+
+def minimum_reset_then_strobe(run):
+    """A one-line reset on the idle line after the next sample, and the strobe in the first cycle after it ends."""
+    if run.line() % 2:
+        raise cases.CaseError(f"{run.name}: reset must follow a sample")
+    start = run.line() + 1
+    strobe_index = run.origin + 32 * ((run.index - run.origin) // 32 + 2)
+    run.index = strobe_index - 2
+    run.samples(2)
+    run.sample_reset(start, 1)
+    return start
+
+
+def judged_edges_after_rise(start):
+    """Fabric edges after the rise of a one-line reset that the bench judges as inside the reset in every clock grid."""
+    fall = port_time(start)
+    rise = port_time(start + 1)
+
+    # The fall and rise must stay clear of a fabric edge also when the
+    # sample grid starts a period earlier.
+    for name, time_ns in (("fall", fall), ("rise", rise), ("fall", fall - cases.SAMPLE_PERIOD_NS)):
+        phase = fabric_phase(time_ns)
+        if min(phase, cases.FABRIC_PERIOD_NS - phase) < EDGE_CLEARANCE_NS:
+            raise cases.CaseError(f"reset at line {start}: its {name} comes {phase:.2f} ns after a fabric edge")
+
+    # The rise moves 7.35 ns earlier with the sample grid, and a word at the
+    # second edge after it must stay within 20 ns of it.
+    lead = cases.FABRIC_PERIOD_NS - fabric_phase(rise)
+    return 2 if lead <= RISE_LEAD_NS - EDGE_CLEARANCE_NS else 1
+
+
+def recovery_cycle(run, epoch, start):
+    """First fabric cycle after the flush from which an idle loader applies a remap clear of every switch boundary."""
+    safe = cases.first_safe_cycle_after_sample_reset(run, start, 1)
+    for cycle in range(safe, safe + 32):
+        _, margins = run.chain(epoch, cycle, 1)
+        if margins[0] >= cases.MARGIN_CYCLES:
+            return cycle
+    raise cases.CaseError(f"{run.name}: no remap after the flush of the reset at line {start} clears the boundaries")
+
+
+def build_minimum(attempt):
+    run = cases.Run("reset_minimum", 6, 131,
+                    "sample resets held low for exactly one clk_sample period, at twelve phases against clk_fabric")
+    run.source = cases.CarrierSource(19)
+    cases.begin(run)
+    run.samples(16 * MINIMUM_FIRST_FRAMES + attempt)
+
+    resets = []
+    for phase, queued in MINIMUM_RESETS:
+        run.samples(samples_for_phase(run, phase, 0, skip=1))
+        start = minimum_reset_then_strobe(run)
+        resets.append((start, queued))
+        run.samples(16 * MINIMUM_EPOCH_FRAMES)
+    run.align()
+
+    window = []
+    falls = []
+    for index, (start, queued) in enumerate(resets):
+        epoch = index + 1
+        if run.alignment.epochs[epoch]["strobe_line"] != start + 3:
+            raise cases.CaseError(f"{run.name}: the strobe after reset {index} is not taken in its first cycle")
+        falls.append((start, 0))
+
+        # Offsets count fabric edges from the first one after the fall, and
+        # the word of fabric cycle n is on bus_in at edge n + 1.
+        first_edge = cases.first_fabric_cycle_after(port_time(start))
+        rise_edge = cases.first_fabric_cycle_after(port_time(start + 1))
+        if queued:
+            for offset in QUEUED_OFFSETS:
+                word = model.remap_word(16 + 2 * (offset + 5), 0, [cases.fragment(2, 3)], run.beam)
+                run.word(first_edge + offset - 1, word, f"queued at reset {index}, offset {offset}")
+
+        # Bins 2k and 2k + 1 move to slots 2k + 17 and 2k + 18 for the k-th edge
+        last_edge = rise_edge + judged_edges_after_rise(start) - 1
+        for step, edge in enumerate(range(first_edge - 2, last_edge + 1)):
+            word = model.remap_word(2 * step, 0, [cases.fragment(2, 2 * step + 17)], run.beam)
+            if edge >= rise_edge:
+                position = f"edge {edge - rise_edge + 1} after the rise"
+            else:
+                position = f"offset {edge - first_edge}"
+            window.append((edge - 1, word, f"reset {index}, {position}"))
+
+        word = model.remap_word(24, 0, [cases.fragment(4, 9)], run.beam)
+        run.word(recovery_cycle(run, epoch, start), word, f"bins 24-27 to slots 9-12 after reset {index}")
+    return run, window, falls
+
+
+def minimum(directory, verbose=False):
+    """Writes reset_minimum into `directory` and returns its report."""
+    for attempt in range(40):
+        try:
+            run, window, falls = build_minimum(attempt)
+            report = write(run, window, falls, directory)
+            break
+        except cases.CaseError as error:
+            if not any(text in str(error) for text in cases.RETRY):
+                raise
+            last = error
+    else:
+        raise cases.CaseError(f"reset_minimum: no placement works, the last said: {last}")
+
+    if verbose:
+        print(f"  reset_minimum: attempt {attempt}")
+        for start, _ in falls:
+            fall = port_time(start)
+            print(f"  reset at line {start}: fall {fabric_phase(fall):.2f} ns after a fabric edge, "
+                  f"rise {cases.FABRIC_PERIOD_NS - fabric_phase(port_time(start + 1)):.2f} ns before one")
         for cycle, word, note in window:
             print(f"  {cycle:6d} {note}")
     return report
