@@ -1060,16 +1060,16 @@ at five phases against clk_fabric and seven against clk_sample, with such a
 remap in each of nine fabric cycles around the fall and at the first two
 edges after the rise. The FIFO holds two queued remaps at five of them.
 
-reset_minimum holds rst_sample_n low for exactly one clk_sample period, the
-shortest low that the interface allows, at twelve resets whose falls are
+Twelve more resets of reset_sample hold rst_sample_n low for exactly one
+clk_sample period, the shortest low that the interface allows, with falls
 spread over the clk_fabric period. Such remaps sit at the four fabric edges
 from the second before the fall. When the fall comes less than 2.65 ns after
 a fabric edge, the last two of these are the first and second edges after the
 rise. At later phases the last one is the first edge after the rise, because
 a start value of clk_sample can move the rise a period earlier and leave a
 word at the second edge outside the window that the testbench judges. Two
-more remaps wait in the FIFO at six of the falls, and each epoch after a
-reset gets one remap right after the flush, which must be applied.
+more remaps wait in the FIFO at six of these falls, and each epoch after one
+gets a remap right after the flush, which must be applied.
 """
 
 
@@ -1081,25 +1081,20 @@ def main():
     arguments = parser.parse_args()
     out = pathlib.Path(arguments.out)
 
-    # reset_sample is this file's run with remaps at ten more sample resets,
-    # and reset_minimum is built in reset_window alone.
+    # reset_sample is this file's run with remaps at more sample resets
     import reset_window
 
-    writers = {"reset_sample": reset_window.extend, "reset_minimum": reset_window.minimum}
-    builders = {builder.__name__: builder for builder in BUILDERS}
-    names = list(builders)
-    names.insert(names.index("reset_sample") + 1, "reset_minimum")
-
     reports = []
-    for name in names:
+    for builder in BUILDERS:
+        name = builder.__name__
         if arguments.only and name not in arguments.only:
             continue
-        if name in writers:
-            reports.append(writers[name](out / name, arguments.verbose))
+        if name == "reset_sample":
+            reports.append(reset_window.extend(out / name, arguments.verbose))
             continue
         for attempt in range(40):
             try:
-                reports.append(write_run(builders[name](attempt), out / name))
+                reports.append(write_run(builder(attempt), out / name))
                 break
             except CaseError as error:
                 if not any(text in str(error) for text in RETRY):

@@ -1,4 +1,4 @@
-"""Runs with remaps around the fall and rise of rst_sample_n (reset_sample, reset_minimum), for model/make_cases.py."""
+"""The run reset_sample extended by remaps around more sample resets, ten long and twelve at the minimum low, for model/make_cases.py."""
 
 import pathlib
 import tempfile
@@ -82,7 +82,7 @@ def base_attempt(folder):
 
 def build(attempt, extra):
     run = cases.reset_sample(attempt)
-    run.title = "sample reset alone in mid-traffic, accesses in the first cycles after it, remaps at ten more falls"
+    run.title = "sample reset alone in mid-traffic, accesses in the first cycles after it, remaps at ten more falls and at twelve at the minimum low time"
     base_epochs = len(run.alignment.epochs)
     run.samples(extra)
 
@@ -93,10 +93,18 @@ def build(attempt, extra):
         start = cases.reset_then_strobe(run, length)
         resets.append((start, length, queued, sixteenths))
         run.samples(16 * EPOCH_FRAMES)
-    run.align()
 
-    # Recovery remap in every new epoch, applied well after the flush
-    for epoch in range(base_epochs, len(run.alignment.epochs)):
+    minimum = []
+    for phase, queued in MINIMUM_RESETS:
+        run.samples(samples_for_phase(run, phase, 0, skip=1))
+        minimum.append((minimum_reset_then_strobe(run), queued))
+        run.samples(16 * MINIMUM_EPOCH_FRAMES)
+    run.align()
+    if len(run.alignment.epochs) != base_epochs + len(RESETS) + len(MINIMUM_RESETS):
+        raise cases.CaseError("reset_sample: a reset did not start an epoch of its own")
+
+    # Recovery remap in the epoch of each reset, applied well after the flush
+    for epoch in range(base_epochs, base_epochs + len(RESETS)):
         run.remap(epoch, RECOVERY_FRAME, 24, 0, [cases.fragment(4, 9)], f"bins 24-27 to slots 9-12 in epoch {epoch}")
 
     # Offsets count fabric edges from the first one after the fall, and the
@@ -124,6 +132,8 @@ def build(attempt, extra):
             window.append((rise_edge + step - 1, word, f"reset {index}, edge {step + 1} after the rise"))
         if rise_edge <= first_edge + max(OFFSETS):
             raise cases.CaseError(f"reset {index} ends before its last window remap")
+
+    minimum_windows(run, base_epochs + len(RESETS), minimum, window, falls)
     return run, window, falls
 
 
@@ -230,7 +240,6 @@ MINIMUM_RESETS = (
     (9.0, False),
     (9.6, True),
 )
-MINIMUM_FIRST_FRAMES = 24
 MINIMUM_EPOCH_FRAMES = 22
 EDGE_CLEARANCE_NS = 0.2
 
@@ -275,27 +284,12 @@ def recovery_cycle(run, epoch, start):
     raise cases.CaseError(f"{run.name}: no remap after the flush of the reset at line {start} clears the boundaries")
 
 
-def build_minimum(attempt):
-    run = cases.Run("reset_minimum", 6, 131,
-                    "sample resets held low for exactly one clk_sample period, at twelve phases against clk_fabric")
-    run.source = cases.CarrierSource(19)
-    cases.begin(run)
-    run.samples(16 * MINIMUM_FIRST_FRAMES + attempt)
-
-    resets = []
-    for phase, queued in MINIMUM_RESETS:
-        run.samples(samples_for_phase(run, phase, 0, skip=1))
-        start = minimum_reset_then_strobe(run)
-        resets.append((start, queued))
-        run.samples(16 * MINIMUM_EPOCH_FRAMES)
-    run.align()
-
-    window = []
-    falls = []
+def minimum_windows(run, first_epoch, resets, window, falls):
+    """Remaps around the one-line resets, whose epochs start at `first_epoch`."""
     for index, (start, queued) in enumerate(resets):
-        epoch = index + 1
+        epoch = first_epoch + index
         if run.alignment.epochs[epoch]["strobe_line"] != start + 3:
-            raise cases.CaseError(f"{run.name}: the strobe after reset {index} is not taken in its first cycle")
+            raise cases.CaseError(f"{run.name}: the strobe after minimum reset {index} is not taken in its first cycle")
         falls.append((start, 0))
 
         # Offsets count fabric edges from the first one after the fall, and
@@ -305,7 +299,7 @@ def build_minimum(attempt):
         if queued:
             for offset in QUEUED_OFFSETS:
                 word = model.remap_word(16 + 2 * (offset + 5), 0, [cases.fragment(2, 3)], run.beam)
-                run.word(first_edge + offset - 1, word, f"queued at reset {index}, offset {offset}")
+                run.word(first_edge + offset - 1, word, f"queued at minimum reset {index}, offset {offset}")
 
         # Bins 2k and 2k + 1 move to slots 2k + 17 and 2k + 18 for the k-th edge
         last_edge = rise_edge + judged_edges_after_rise(start) - 1
@@ -315,33 +309,7 @@ def build_minimum(attempt):
                 position = f"edge {edge - rise_edge + 1} after the rise"
             else:
                 position = f"offset {edge - first_edge}"
-            window.append((edge - 1, word, f"reset {index}, {position}"))
+            window.append((edge - 1, word, f"minimum reset {index}, {position}"))
 
         word = model.remap_word(24, 0, [cases.fragment(4, 9)], run.beam)
-        run.word(recovery_cycle(run, epoch, start), word, f"bins 24-27 to slots 9-12 after reset {index}")
-    return run, window, falls
-
-
-def minimum(directory, verbose=False):
-    """Writes reset_minimum into `directory` and returns its report."""
-    for attempt in range(40):
-        try:
-            run, window, falls = build_minimum(attempt)
-            report = write(run, window, falls, directory)
-            break
-        except cases.CaseError as error:
-            if not any(text in str(error) for text in cases.RETRY):
-                raise
-            last = error
-    else:
-        raise cases.CaseError(f"reset_minimum: no placement works, the last said: {last}")
-
-    if verbose:
-        print(f"  reset_minimum: attempt {attempt}")
-        for start, _ in falls:
-            fall = port_time(start)
-            print(f"  reset at line {start}: fall {fabric_phase(fall):.2f} ns after a fabric edge, "
-                  f"rise {cases.FABRIC_PERIOD_NS - fabric_phase(port_time(start + 1)):.2f} ns before one")
-        for cycle, word, note in window:
-            print(f"  {cycle:6d} {note}")
-    return report
+        run.word(recovery_cycle(run, epoch, start), word, f"bins 24-27 to slots 9-12 after minimum reset {index}")

@@ -13,8 +13,7 @@ run of the testbench (`+test=NAME`) reads the directory of its name.
 | burst | eight back-to-back remaps, a longer burst, delay 15, other words | 2698 | 68 | bus_cycles, cycles_per_frame |
 | collision | two bins on one queue entry, across frames and within a frame | 2570 | 64 | bus_cycles, cycles_per_frame |
 | fullscale | full-scale inputs through every saturating rounding, delays at zero | 4650 | 129 | bus_cycles, cycles_per_frame, latency_cycles |
-| reset_sample | sample reset alone in mid-traffic, accesses in the first cycles after it, remaps at ten more falls | 12386 | 182 | bus_cycles |
-| reset_minimum | sample resets held low for exactly one clk_sample period, at twelve phases against clk_fabric | 10942 | 123 | bus_cycles |
+| reset_sample | sample reset alone in mid-traffic, accesses in the first cycles after it, remaps at ten more falls and at twelve at the minimum low time | 22542 | 297 | bus_cycles |
 | reset_parity | delay-14 remap right after a sample reset, reset phase moved by 16 samples | 2758 | 36 | bus_cycles |
 | reset_fabric | fabric reset alone in mid-traffic, accesses in the first cycle after it | 2698 | 68 | bus_cycles |
 | slip | realignment on a misplaced strobe, hunts after a missing sample and strobe | 3818 | 50 | bus_cycles, cycles_per_frame, latency_cycles |
@@ -44,13 +43,13 @@ at five phases against clk_fabric and seven against clk_sample, with such a
 remap in each of nine fabric cycles around the fall and at the first two
 edges after the rise. The FIFO holds two queued remaps at five of them.
 
-reset_minimum holds rst_sample_n low for exactly one clk_sample period, the
-shortest low that the interface allows, at twelve resets whose falls are
+Twelve more resets of reset_sample hold rst_sample_n low for exactly one
+clk_sample period, the shortest low that the interface allows, with falls
 spread over the clk_fabric period. Such remaps sit at the four fabric edges
 from the second before the fall. When the fall comes less than 2.65 ns after
 a fabric edge, the last two of these are the first and second edges after the
 rise. At later phases the last one is the first edge after the rise, because
 a start value of clk_sample can move the rise a period earlier and leave a
 word at the second edge outside the window that the testbench judges. Two
-more remaps wait in the FIFO at six of the falls, and each epoch after a
-reset gets one remap right after the flush, which must be applied.
+more remaps wait in the FIFO at six of these falls, and each epoch after one
+gets a remap right after the flush, which must be applied.
