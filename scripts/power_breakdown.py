@@ -10,8 +10,8 @@ import sys
 KINDS = (
     ("macros", lambda name, cell: cell.startswith("RM_IHPSG13")),
     ("clock gates", lambda name, cell: re.match(r"sg13g2_s?lgcp", cell)),
-    ("clock buffers", lambda name, cell: re.match(r"(clkbuf|clkload|clkfix|clkinv|cts)", name)),
-    ("flip-flops", lambda name, cell: re.match(r"sg13g2_(s?dfr|s?dfrbp|sdfrbp|dllr|dlh|dll|dfrbpq|sdfrbpq)", cell)),
+    ("clock buffers", lambda name, cell: re.match(r"(clkbuf|clkload|clkfix)", name)),
+    ("flip-flops", lambda name, cell: re.match(r"sg13g2_(s?dfrbp|dllr)", cell)),
     ("hold and delay cells", lambda name, cell: re.match(r"sg13g2_dlygate", cell) or name.startswith("hold")),
     ("other logic", lambda name, cell: True),
 )
@@ -22,14 +22,6 @@ def kind_of(name, cell):
         if test(name, cell):
             return kind
     raise AssertionError
-
-
-def unit_of(name, kind):
-    if kind == "clock buffers":
-        return "clock trees"
-    name = name.lstrip("\\")
-    match = re.match(r"(u_[A-Za-z0-9_]+)[./]", name)
-    return match.group(1) if match else "top"
 
 
 def column(header, *choices):
@@ -43,6 +35,7 @@ def column(header, *choices):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("instances", help="power/instances.tsv of a sign-off run")
+    parser.add_argument("units", help="instance and unit, from scripts/power_units.tcl on the same database")
     parser.add_argument("--total", type=float, help="sign-off's power_mw, to check the sum against")
     arguments = parser.parse_args()
 
@@ -56,6 +49,9 @@ def main():
     total_column = column(header, "total_mw", "total", "power_mw", "total_w")
     scale = 1e3 if header[total_column].strip().lower().endswith("_w") else 1.0
 
+    with open(arguments.units, newline="") as handle:
+        units = {row[0].replace("\\", ""): row[1] for row in list(csv.reader(handle, delimiter="\t"))[1:] if row}
+
     by_unit = collections.defaultdict(lambda: collections.defaultdict(float))
     by_kind = collections.defaultdict(float)
     counts = collections.Counter()
@@ -68,7 +64,10 @@ def main():
         except (ValueError, IndexError):
             sys.exit(f"power_breakdown: unreadable line {row}")
         kind = kind_of(row[name_column], row[cell_column])
-        unit = unit_of(row[name_column], kind)
+        name = row[name_column].replace("\\", "")
+        if name not in units:
+            sys.exit(f"power_breakdown: {name} has no unit")
+        unit = units[name]
         by_unit[unit][kind] += power
         by_kind[kind] += power
         counts[kind] += 1
