@@ -11,11 +11,23 @@ BACKEND_CORES := 8
 # The kit's fanout limit of 8 binds the tree as well
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
-export CTS_BUF_DISTANCE = 100
+# Buffers are sized for their loads. Left to itself, the builder used
+# sg13g2_buf_16 for every buffer, and the tree took a quarter of the
+# block's power. A leaf drives at most eight clock pins over a 50 um
+# cluster, about 35 fF, which buf_4 drives with a 55 ps slew at typical.
+# Between trunk buffers lie at most 200 um of wire on each branch, so the
+# root and every trunk buffer drive under 80 fF, which buf_8 drives with
+# 55 ps at typical and 85 ps at the slow corner. At 200 um rather than 100
+# the trunk needs 20% fewer buffers and five fewer levels.
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF = sg13g2_buf_8
+export CTS_SINK_BUF = sg13g2_buf_4
+export CTS_BUF_DISTANCE = 200
 # Tree repairs after the builder: the buffer that they insert, and the
 # distance from its driver beyond which a register or macro clock pin gets a
-# buffer of its own (see flow/clock_tree.tcl)
-export CTS_BUF_CELL = sg13g2_buf_16
+# buffer of its own (see flow/clock_tree.tcl). A repair buffer may drive
+# eight trunk buffers spread along a row, so it is a trunk buffer.
+export CTS_BUF_CELL = sg13g2_buf_8
 export CLOCK_SINK_REACH = 150
 
 # Repair margins over the SDC's uncertainties. Setup gets one after the
@@ -49,7 +61,8 @@ export DETAILED_ROUTE_END_ITERATION = 64
 export ROUTED_STAGE = 11_detail_route
 
 # Our stages read these settings too
-STAGE_SETTINGS += BACKEND_CORES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_CELL CLOCK_SINK_REACH \
+STAGE_SETTINGS += BACKEND_CORES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_LIST CTS_ROOT_BUF CTS_SINK_BUF \
+    CTS_BUF_DISTANCE CTS_BUF_CELL CLOCK_SINK_REACH \
     SETUP_MARGIN HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTING_LAYER_ADJUSTMENTS FILL_CELLS DETAILED_ROUTE_END_ITERATION
 FLOW_SCRIPTS += flow/parasitics.tcl flow/routing.tcl
 

@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 database=$(realpath "${1:?usage: power_estimate.sh DATABASE.odb}")
-out=$(realpath -m "${OUT:-$root/build/power/$(basename "$database" .odb)}")
+out=$(realpath -m "${OUT:-$root/build/power/$(basename "$(dirname "$database")")/$(basename "$database" .odb)}")
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/ihp-sg13g2}
 mkdir -p "$out"
 
