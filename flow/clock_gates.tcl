@@ -64,6 +64,8 @@ if {[llength $faults]} {
     error "clock gates: [join $faults {; }]"
 }
 
-# Global placement puts each gate among its registers, and the tree builder
-# buffers its output, so the gates need no placement of their own here.
+# Global placement leaves each gate beside its enable logic, up to 400 um
+# from its registers. The tree builder then moves the gate to the root of
+# its gated branch, among those registers, so the gates need no placement
+# of their own.
 save_stage
