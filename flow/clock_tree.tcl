@@ -5,7 +5,10 @@ load_stage
 # The kit's fanout limit of 8 holds on clock nets as well, so leaves are
 # clustered in eights and the trunk is buffered every CTS_BUF_DISTANCE.
 # Non-default rules stay off, because repair_timing on a tree built with
-# them can stop with ODB-0445.
+# them can stop with ODB-0445. The builder's dummy loads are left out: they
+# balance branch loads with about 590 cells (3.6 pF) that switch in every
+# cycle, 1.5 mW, and the registers' arrivals spread only 0.05 ns more
+# without them.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
@@ -13,7 +16,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -apply_ndr none
+    -apply_ndr none -dont_use_dummy_load
 
 # Tree repairs
 # The tree builder left two kinds of clock nets that sign-off failed on the
