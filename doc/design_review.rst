@@ -376,3 +376,265 @@ resumes; evt_config_drop can go metastable only for the remap at the last
 edge before the fall, where either outcome is allowed; a fabric reset leaves
 write_open alone; power-up with both resets leaves no unknown control output;
 and scan counts the used spare flip-flop on its chain.
+
+Release 1.4: ECO 1 in the RTL and the power measures
+----------------------------------------------------
+
+Release 1.4 moves ECO 1 into the RTL, with write_open now cleared through a
+reset synchronizer of rst_sample_n in the clk_fabric domain
+(u_sample_reset_fabric), and adds clock gating for power. The delay lines of
+transform stages 1 and 2 became gated rings, the stage counts were trimmed,
+and the fragment queue's capture registers are clocked only after a read of
+their own macro. The change was read against the requirements, the
+specification (sections "Resets", "Transform", "Clocking" and "Scan"), the
+interface (sections "Remap packets" and "Resets" and the timing constants),
+the integration notes, the constraints of all three modes and the crossing
+entries of the sign-off configuration.
+
+Three cases were simulated in a scratch area, and the databases of the first
+release 1.4 trial flow (before the clock tree was resized) were read in
+OpenROAD.
+
+* Crossing, in Icarus. remap_crossing, passthrough_bus, bit_sync and
+  reset_sync were wired as in channelizer, with a remap for this beam on
+  bus_in at every clk_fabric edge and a sample side that popped at random.
+  Each seed ran 2,000 reset episodes at random phases of both clocks, chosen
+  from six kinds. These were a sample reset held low for exactly 7.35 ns, lows
+  of 7.35 to 32 ns and of 30 to 300 ns, a fabric reset overlapping a sample
+  reset in either order, a second sample reset up to 200 ns after the first
+  one rose, and a fabric reset alone. Eight seeds were run with the RTL
+  synchronizers, and eight with synchronizers whose first stage resolves at
+  random when its input changed within 0.15 ns before the edge. The bench
+  checked the drop event of every word from the fall up to the second
+  clk_fabric edge after the rise, that every pushed word is popped once and
+  in order unless a reset fell in between, that no word pushed before a
+  sample reset is popped after it, and the time to reopen. As a check of the
+  bench, the same run without write_open (the release 1.2 structure) missed
+  2,992 of 11,889 words on one seed.
+* Transform, in Verilator. streaming_fft of release 1.4 ran in lockstep with
+  that of release 1.3 (the shift-register delay lines, as at commit 066c40c) for
+  300,000 cycles on each of four seeds. The stimulus had sample resets of 1
+  to 40 cycles, a first strobe 0 to 40 cycles after each, one frame in ten
+  cut short by a restart, and full-scale values in one input of eight. A copy
+  with a ring one word too short was run as a check of the bench and
+  differed in every valid bin.
+* Clock gates and timing, in OpenROAD. The databases 09_clock_tree.odb
+  (placement parasitics) and 10_global_route.odb (global routing parasitics)
+  of the release 1.4 flow were loaded as flow/common.tcl does, with the
+  functional constraints, and read at the slow and fast corners.
+
+The bench runs, the four-state reset check and sign-off's crossing check were
+not run here. The crossing check needs the final netlist, and the flow had
+not reached final.odb. 11_detail_route.odb appeared at the end of the review
+and was not read.
+
+.. list-table:: Findings on release 1.4
+   :header-rows: 1
+   :widths: 4 36 10 34 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Two sample resets at the minimum low time, 71 ns apart. The second
+       falls just after the write side has cleared its pointer, so the flush
+       takes a second stop request round. The first remap that the FIFO took
+       afterwards was on bus_in 16.1 fabric cycles after the second rise (the
+       17th clk_fabric edge), against the interface's bound of 16 cycles for
+       a sample reset alone. This happened with the RTL synchronizers (seed
+       2), and at up to 16.1 cycles in four of eight seeds with random
+       resolution. Such remaps are dropped with an event, so none is lost
+       silently, but a monitor built on the stated bound would fail.
+     - minor
+     - None in this release, whose interface keeps the contract of release
+       1.3. The bound for two handshake rounds with a late resolution at each
+       synchronizer, and a reset_flush case with a second sample reset at
+       each state of the write side, are open items.
+     - not covered (own Icarus run only)
+   * - 2
+     - rst_fabric_n rises within the setup window of a clk_fabric edge and
+       the first stage of u_fabric_reset resolves late. The bus stages then
+       leave reset at the third edge after the rise, and the remap on bus_in
+       at that edge is neither taken nor dropped and has no evt_config_drop.
+       The interface says two edges after the rise. This happened 15 times
+       over eight seeds with random resolution.
+     - minor
+     - None in this release, whose interface keeps the contract of release
+       1.3. Stating two or three edges when the rise meets an edge, as the
+       timing constants already do for the FIFO, is an open item.
+     - not covered (own Icarus run only)
+   * - 3
+     - A fabric reset alone with remaps in the FIFO. The read side keeps
+       popping until it sees the stop request, so remaps that were in the
+       FIFO when rst_fabric_n fell were still popped and applied, up to 31 ns
+       after the fall (1,217 of them at 696 fabric resets on one seed). The
+       interface says these remaps are lost.
+     - minor
+     - None in this release, whose interface keeps the contract of release
+       1.3. Saying that such a remap is either applied or lost, as the bench
+       already allows, is an open item.
+     - reset_fabric (its word that may be dropped in a flush), in part
+   * - 4
+     - Scan capture with test_mode at 1. rst_sample_n reaches write_open and
+       both stages of u_sample_reset_fabric, which are clocked by clk_fabric.
+       The capture crossing entry gives as its reason that each port reaches
+       the reset pins of its own domain. The integration notes let a pattern
+       change rst_sample_n while it pulses clk_fabric, and then name only
+       read_halted's synchronizer as unknown. A release of rst_sample_n in
+       such a cycle can capture either value in write_open, and through
+       fifo_open in the write pointer, write_gray, the FIFO word gates and
+       evt_config_drop. capture.sdc times recovery and removal at these
+       registers against clk_fabric from an input delay on clk_sample, as if
+       the two 25 MHz clocks were in phase.
+     - minor
+     - The integration notes (section "Test") and the reason of the
+       capture crossing entry now name write_open and u_sample_reset_fabric
+       and say that a capture cycle changing rst_sample_n pulses clk_sample
+       alone.
+     - not covered (read from the RTL and capture.sdc)
+   * - 5
+     - The documents still describe the crossing of release 1.3. The
+       integration notes (section "Clocks and resets") list the sample
+       reset's path to write_open among the crossings bounded by
+       set_max_delay, and the README says that sign-off takes that crossing on
+       its reason. In release 1.4 the path runs inside clk_fabric after
+       u_sample_reset_fabric, which the specification's crossing table does
+       not list.
+     - minor
+     - The specification's crossing table lists u_sample_reset_fabric, and
+       the integration notes and the README describe it in place of the old
+       crossing.
+     - not covered (documents)
+   * - 6
+     - The specification does not record the power changes. The table of
+       changes after the RTL freeze has no row for the rings, the trimmed
+       counts or the gated capture registers. Section "Clocking" lists the
+       gated state without the 18 ring words and the two capture registers.
+       Section "Transform" does not say that the ring address is reset,
+       although that changes what the transform emits in invalid cycles after
+       a sample reset (case 4 below).
+     - minor
+     - The specification has the row with its reason, the new gated state
+       in "Clocking", the ring in "Transform" and a section "Power".
+     - not covered (documents)
+
+Cases worked through without a fault:
+
+1. Drop window. With the RTL synchronizers, 95,502 remaps fell between a
+   fall of rst_sample_n and the second clk_fabric edge after its rise (15,974
+   sample resets and 5,370 fabric resets over eight seeds). Every one of
+   them had its own evt_config_drop, unless the fabric side was itself in
+   reset. None of the 15,966 remaps at the last edge before a fall was pushed,
+   because in a simulation without delays write_open falls before the next
+   edge. With random resolution, 95,151 remaps were judged and the only
+   misses were those of finding 2. A pop on one seed was recorded in the
+   same picosecond as a sample reset's fall, a tie that the bench cannot
+   order.
+
+2. Reopening. The write side reopened after every episode, and no pushed
+   word was lost without a reset between its push and its pop. write_open
+   cannot open while fifo_ready is still high. It is set only at an edge
+   that sees read_halted_seen high, and at that edge the write state goes
+   to or stays in a flush state, so fifo_ready is loaded low. Both
+   registers take the same synchronizer output, so a late resolution at
+   read_halted's bit_sync moves both by one edge together.
+
+3. Release of u_sample_reset_fabric. A late resolution releases write_open
+   one edge later, which only adds drops. write_open is then still set,
+   because it needs read_halted high at the first fabric edge that sees
+   rst_sample_n high. That edge comes at most 10 ns (plus the resolution
+   window) after the rise, and read_halted clears no earlier than the third
+   clk_sample edge after it, 14.7 ns later, so the margin is about 4.7 ns.
+   An early resolution is masked by fifo_ready, which is already low.
+
+4. Rings after reset and restart. Over 1.08 million valid bins the two
+   transforms gave the same bits at every cycle with bin_valid high. They
+   differed in 14,580 to 15,930 cycles per seed, all with bin_valid low and
+   within 48 cycles of a reset release. During a reset the ring keeps
+   writing word 0, so for the first 13 (stage 1) or 5 (stage 2) cycles after
+   the release it returns words from before the reset, where the shift
+   register returned words from during it. These reach only the lower
+   outputs of the group before the first frame, and the switch does not
+   write frames 0 to 6 in any case. A restart leaves the ring address
+   running, so the ring equals the shift register there. The same run
+   covers the trimmed frame_phase, since only the half select bit was ever
+   read.
+
+5. Queue capture. The reader takes each macro's data only in the cycle after
+   a read of that macro, which is the cycle in which the gated register now
+   loads, so the slot stream is unchanged. This was reasoned from the RTL and
+   not simulated here.
+
+6. Crossing scheme. In func, rst_sample_n reaches only the stages of
+   u_sample_reset and u_sample_reset_fabric, and sample_reset_fabric_n
+   clears only write_open, so the path is a reset released in its own
+   domain. Scan stitching keeps 14 synchronizers in order in release 1.4,
+   against 13 in release 1.3, the new one being u_sample_reset_fabric. The
+   crossing check itself was not run.
+
+7. Stage 1 timing. Delay place 13, which the ring's read mux loads, is the
+   twiddle multiplier's data register, so the mux ends at a register and
+   does not lengthen the multiplier's paths. The tightest new path is the
+   write data fanout instead. It runs from the filter's output register
+   through the halving difference and the store mux (an a22oi_1 driving six
+   buffers with a 1.10 ns slew) to the 13 ring words, whose gated clock
+   arrives 0.23 ns before the launching register's. The RTL comment that
+   "only the ring's read mux is added" leaves this out. The path has
+   positive slack.
+
+   .. list-table:: Worst setup slack at the slow corner (ns)
+      :header-rows: 1
+
+      * - Endpoints
+        - 09_clock_tree
+        - 10_global_route
+      * - stage 1 ring words
+        - +1.254
+        - +0.737
+      * - stage 1 twiddle multiplier
+        - +1.299
+        - +1.086
+      * - stage 1 places behind the ring (read register included)
+        - not read
+        - +2.124
+      * - stage 1 output register
+        - +2.028
+        - +1.640
+      * - stage 2 ring words
+        - +1.698
+        - +1.479
+      * - stage 2 twiddle multiplier
+        - +0.721
+        - +0.786
+
+   At global route the block's worst clk_sample setup slack is -0.054 ns,
+   from the tap history into the filter (the flow's own log), which the ring
+   does not touch.
+
+8. New clock gates. All 20 were found (13 in stage 1, 5 in stage 2 and two
+   in the fragment queue). Each gate drives a single buffer, and no net in
+   the trees below them drives more than 4 loads. The trees use 11 to 15
+   buffers for the 32 registers of each gate. Hold and arrival at the fast
+   corner for the registers behind them are as follows.
+
+   .. list-table:: Registers behind the new gates, fast corner (ns)
+      :header-rows: 1
+
+      * - Database
+        - Worst hold slack
+        - Clock arrival behind the gates
+        - Arrival at all clk_sample registers (mean, 95th percentile)
+      * - 09_clock_tree
+        - +0.145 (stage 2 ring)
+        - 1.116 to 1.181
+        - 1.010 to 1.303 (1.116, 1.169)
+      * - 10_global_route
+        - +0.199 (stage 2 ring)
+        - 1.047 to 1.106
+        - 0.933 to 1.242 (1.050, 1.098)
+
+   The queue capture registers keep more than 1.8 ns of hold slack behind
+   the macros' read data. final.odb was not yet built, so these figures come
+   from estimated parasitics and are not sign-off figures.

@@ -189,14 +189,20 @@ Each reset port must be held low for at least one period of its own clock.
 
 The two clocks are asynchronous to each other, and the chip may run them from
 unrelated sources. The only crossings are inside the block (the remap FIFO,
-its flush handshake, the reset copies and, from release 1.3, the sample
-reset's path to the write_open register of ECO 1), each bounded by set_max_delay of
+its flush handshake and the reset copies), each bounded by set_max_delay of
 7.35 ns with the hold check removed, as written in channelizer_func_slow.sdc
 and channelizer_func_fast.sdc. The Liberty views do not contain these paths.
 Where the chip times a copy flat from the netlist and SPEF, it must apply the
 same exceptions and -reference_pin options to each instance, with the
 instance path put in front of each name. Note that a clock group between
 clk_sample and clk_fabric would remove the bound.
+
+From release 1.4 the sample reset reaches the write side's write_open
+register through a reset synchronizer of its own in the clk_fabric domain
+(u_sample_reset_fabric), asserted with rst_sample_n and released on
+clk_fabric, so that path stays inside clk_fabric and needs no exception. In
+release 1.3 write_open was cleared by the clk_sample domain's synchronized
+reset, a crossing with an exception of its own.
 
 The clock arrives at the port registers as follows, in run release_08277e4
 (functional mode, extracted parasitics). The arrival is the mean over the port
@@ -485,10 +491,13 @@ recovery and removal are timed against that domain's clock alone, with the
 same input budget as the other ports. A pattern may therefore change
 rst_sample_n only in step with clk_sample and rst_fabric_n only in step with
 clk_fabric, and both stay high through every shift. A capture cycle that
-changes a reset port pulses only that reset's clock. Asserting rst_sample_n
-sets the FIFO's read_halted flag at once, which a clk_fabric synchronizer
-samples without a hold check, so a pattern that changes rst_sample_n while
-it pulses clk_fabric must treat that synchronizer's first stage as unknown.
+changes a reset port pulses only that reset's clock. This matters most for
+rst_sample_n. It also reaches write_open and both stages of
+u_sample_reset_fabric on clk_fabric, and capture times their recovery and
+removal against clk_fabric from a budget on clk_sample, which holds only if
+the two clocks are not pulsed in the same cycle. Asserting it also sets the
+FIFO's read_halted flag at once, which a clk_fabric synchronizer samples
+without a hold check.
 No register that rst_fabric_n clears crosses into the clk_sample domain.
 
 Spare cells
@@ -559,7 +568,7 @@ connects them and the output to the nets of the fix, and routes only the
 changed nets, with every other wire held. The flow's ECO stage is not such a
 fix. It destroys every signal wire, routes the whole block again and repairs
 antennas with new diodes. A metal-only fix is a script of its own on the
-routed database, such as eco/eco1.tcl of ECO 1 (next section), repairs
+routed database, such as the stage of ECO 1 in release 1.3 (next section), repairs
 antennas by changing layers, and is judged by sign-off's frozen check on the
 base layers. The islands carry no spare antenna diodes.
 
@@ -573,6 +582,12 @@ dont_touch sink.
 
 ECO 1
 -----
+
+From release 1.4 ECO 1 is part of the RTL ("Uplink channelizer
+specification", section "Resets"), and write_open is placed and routed with
+the rest of the block. The spare islands stay, all free. This section keeps
+the record of the metal-only fix of release 1.3, which builds from commit
+78efbe1 (``make signoff`` in a checkout of that commit).
 
 Release 1.3 is the layout of release 1.2 with ECO 1, a change of metal and
 via masks only. It closes the window in which release 1.2 lost a remap that
@@ -607,14 +622,14 @@ spare_c01_r03, 28.8 um from the fifo_ready register.
      - fifo_open
      - drives the snoop's and2 that fifo_ready drove before
 
-The stage eco/eco1.tcl finds the island, the clock leaf (fewer than eight
-sinks), the reset net and the scan enable net (fewer than eight loads, wires
-on Metal3 and below) by query. It makes every other net special for the
-router, routes the changed nets on Metal2 and Metal3, prunes the branch of
-the flip-flop's old clk_sample net that served only its clock pin, and puts
-every held wire back unchanged. No cell is added, removed, resized or moved,
-and sign-off's frozen check holds the base layers, the placement, the pins
-and the outline. Chain 7 is one flip-flop longer (571).
+The stage (eco/eco1.tcl at commit 78efbe1) found the island, the clock leaf
+(fewer than eight sinks), the reset net and the scan enable net (fewer than
+eight loads, wires on Metal3 and below) by query. It made every other net
+special for the router, routed the changed nets on Metal2 and Metal3, pruned
+the branch of the flip-flop's old clk_sample net that served only its clock
+pin, and put every held wire back unchanged. No cell was added, removed,
+resized or moved, and sign-off's frozen check held the base layers, the
+placement, the pins and the outline. Chain 7 was one flip-flop longer (571).
 
 .. list-table:: Masks changed by ECO 1 (KLayout strmxor of the two GDS files, run release_1_3)
    :header-rows: 1

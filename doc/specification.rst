@@ -132,6 +132,18 @@ No circular shift is applied to the window, so bin ``k`` of frame ``m``
 carries the phase factor ``(-1)**(k m)`` against a time-aligned reference.
 The reassembly reader undoes the difference for moved bins.
 
+Each stage holds its ``L`` delayed elements in a delay line. In stages 1 and
+2 (``L`` of 16 and 8) the first ``L - 3`` places are a ring of words, each
+behind its own clock gate, and one word is written each cycle over the
+oldest, which moves on into the last three places. Those stay a shift
+register, because the rotation starts two cycles early and reads the third
+place from the end. Stages 3 to 5 keep a plain shift register. The ring's
+address is cleared by the sample reset, so for up to 13 cycles after the
+reset ends the ring returns words from before the reset where a shift
+register would return words written during it. These reach only outputs
+that are marked invalid before the first frame ("Warm-up"), and every valid
+output is the same.
+
 Subchannel switch and the active map
 ------------------------------------
 
@@ -444,11 +456,18 @@ of a Gray pointer below one period of either clock.
    * - reset copies
      - each domain into the other
      - bit_sync
+   * - sample reset to write_open
+     - rst_sample_n, clk_fabric
+     - reset_sync (u_sample_reset_fabric), asserted at once, released on
+       clk_fabric
 
 State that is held between frames is clocked through clock gates
 (clock_gate, the kit's latch-based sg13g2_slgcp_1). These are the active map,
 both shadow maps, the FIFO words, the loader's packet register and the tag
-rows. The input stage loads in every second cycle and is gated too. Each
+rows. The input stage loads in every second cycle and is gated too. From
+release 1.4 the ring words of transform stages 1 and 2 (13 and 5 words, one
+written a cycle) and the queue's two read capture registers (each loaded
+in the cycle after a read of its own macro) are gated as well ("Power"). Each
 macro's memory enable is low in every cycle without an access and while
 scan_en is high. We gate from the first RTL because the clock tree and the
 flip-flops dominate the power once combinational toggling is cut, as the
@@ -457,13 +476,18 @@ Classification Accelerator" (Section V) show.
 
 Each clock gets its own tree, built after placement with no buffer driving
 more than eight sinks, which is the fanout limit the constraints set on every
-net. The macros' clock pins are sinks of the sample tree like any register,
+net, clock nets included (the kit's limit, which sign-off holds on clocks
+too). The macros' clock pins are sinks of the sample tree like any register,
 and the clock gates sit inside the trees. Skew at the port registers is part
 of sign-off, and the port budgets below are taken against the mean clock
 arrival at those registers.
 
-The trees are built with leaf clusters of at most eight sinks and a buffer
-every 100 um along the trunk. In the routed block, with extracted
+The trees are built with leaf clusters of at most eight sinks within 50 um,
+each driven by a sg13g2_buf_4 (about 35 fF of pins and wire), and a
+sg13g2_buf_8 every 200 um along the trunk and at the root, which drives
+under 80 fF. The tree builder's balancing loads are left out ("Power").
+Release 1.3 used sg13g2_buf_16 for every tree buffer and a trunk buffer every
+100 um. In the routed block, with extracted
 parasitics, the clock arrives at the registers as follows (ns, midpoint of
 early and late, from the project's clocks check in the run release_08277e4):
 
@@ -602,6 +626,99 @@ Changes after the freeze:
        extended case in tests/cases.
      - In release 1.3 the clear came from the sample domain's synchronized
        reset, a crossing that sign-off accepted on its written reason alone.
+   * - Release 1.4: the ring words of transform stages 1 and 2, trimmed
+       frame_phase counts in the transform's stages 2 to 5, gated queue
+       capture registers ("Power"). The function is unchanged; the bench
+       passes as before.
+     - The power goal of release 1.4, at most 107.0 mW in sign-off's power
+       check, 10% under release 1.3.
+
+Power
+-----
+
+Release 1.3 drew 119.2 mW at the typical corner in sign-off's power check on
+the workload run ("Power of release 1.3" in runs/power_1_3.rst). The chip
+carries eight blocks, and release 1.4 must draw at most 107.0 mW, 10% less,
+with the same function, clocks, outline and pins. The 1.3 figure splits as
+follows (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.3
+     - Main contributors
+   * - clock
+     - 30.8
+     - 1,726 tree buffers, all sg13g2_buf_16, 563 balancing loads
+   * - sequential
+     - 33.4
+     - 6,644 flip-flops at about 5 uW each, the transform's delay lines
+       (992 flip-flops) at about 9 uW
+   * - combinational
+     - 20.7
+     - the transform's butterflies and multipliers, the filter's products
+   * - macro
+     - 34.2
+     - four history macros at 5.9 mW, two queue macros at 5.3 mW
+
+The measures below were each judged with the flow's own estimate
+(scripts/power_estimate.sh, the same workload on the netlist of a clock-tree
+or routed database, 1.2% above sign-off on the 1.3 database) before a full
+run. Their expected savings follow from the figures above.
+
+Clock tree
+  The tree builder took the largest buffer of its list for every buffer.
+  A leaf drives at most eight clock pins within 50 um, about 35 fF, which a
+  sg13g2_buf_4 drives with a slew of about 55 ps at typical, and with a
+  trunk buffer every 200 um each trunk buffer drives under 80 fF, within the
+  reach of a sg13g2_buf_8. The trunk loses five levels. The builder's
+  balancing loads (about 3.6 pF that switch every cycle, 1.7 mW in release
+  1.3) are left out, at the cost of 0.05 ns more spread of the register
+  arrivals. Expected: the clock class from 31.6 to 13.2 mW by the estimate
+  on the 1.3 placement, with the port-register skew at 0.26 ns (limit
+  0.3 ns). The fanout limit stays 8 on clock nets as on data nets, the
+  kit's limit.
+
+Transform delay lines
+  In stages 1 and 2 the delay line becomes a ring of words behind their own
+  clock gates, of which one is written each cycle, and only the last three
+  places stay a shift register so that the rotator's early tap and the
+  butterfly read from flip-flops. 768 flip-flops clocked each cycle become
+  256. At about 5 uW a flip-flop and 4 uW of its clock branch, less the
+  read multiplexers, this should save 3 to 4 mW. Stages 3 to 5 are too short
+  to gain.
+
+Register widths and the queue capture
+  Each stage's frame_phase is only as wide as the half select it feeds (ten
+  flip-flops fewer), and each queue capture register is clocked only in the
+  cycle after a read of its own macro (32 flip-flops fewer a cycle), together
+  about 0.3 mW.
+
+Clock gate placement
+  The tree builder already places each gate at the centre of its registers
+  (25 um from it on average after the tree), so placing them there first
+  changed nothing and was dropped.
+
+Power recovery
+  After timing repair on the routed block, the ECO stage sizes down cells on
+  paths with slack (repair_timing -recover_power), keeping its setup margin.
+  Release 1.3 had 21.6 mW in logic outside the flip-flops, and downsizing
+  reaches only the cells off the critical paths, so the expected saving is
+  below 1 mW.
+
+Two more measures follow from the table and were tried in the RTL but not
+taken into release 1.4. Every sample is written into all four history
+macros, one copy per tap, at 33.4 pJ a write. Interleaving the macros by
+address writes each sample once and should save about 6.8 mW. The trial
+passed the bench, but every filter multiplier then sees all four taps'
+coefficients, so synthesis could no longer narrow them, which cost 2.2% of
+area and 0.39 ns on the filter's product paths, the block's worst routed
+paths. The queue clears each entry after its read by writing zeros, also at
+33.4 pJ. A valid bit per entry in gated flip-flops should save about
+4.5 mW, and its trial passed the bench too, but its 512 flip-flops raise the
+starting utilization to 55.7%, beyond the 53% +-1.5 of the floorplan. Both
+are left for a spin that can move the floorplan or rework the filter.
 
 Floorplan
 ---------
@@ -610,7 +727,9 @@ Die size
 ~~~~~~~~
 
 The die is a rectangle at 1.5:1, long side east-west, sized so that standard
-cells and macros fill 53% of the core. Flip-flops are counted at the size of
+cells and macros fill 53% of the core. From release 1.4 the core keeps the
+size that the first synthesis gave (1988.64 by 1319.22 um), so that a spin
+moves neither the outline nor the pins, and the netlist fills 53.6% of it. Flip-flops are counted at the size of
 their scan twin (sg13g2_sdfrbpq_1, 63.5 um2), because they are swapped for it
 before placement. From the estimate:
 

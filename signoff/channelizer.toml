@@ -51,7 +51,7 @@ reason = "asserted asynchronously and released through each domain's reset_sync"
 scheme = "other"
 from = ["rst_sample_n", "rst_fabric_n"]
 modes = ["capture"]
-reason = "test_mode passes each reset port straight to the reset pins of its own domain, and the tester drives it in step with that clock, so capture times its recovery and removal"
+reason = "test_mode passes each reset port straight to the reset pins of its own domain, and rst_sample_n also to write_open and u_sample_reset_fabric on clk_fabric; the tester changes a reset port only in a capture cycle that pulses that port's own clock alone, so capture times its recovery and removal"
 
 [[crossing]]
 scheme = "synchroniser"
