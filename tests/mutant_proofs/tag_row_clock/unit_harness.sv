@@ -119,6 +119,11 @@ module unit_harness (
       assume (gold_tag == mutant_tag);
       assume (gold_even_data == mutant_even_data);
       assume (gold_odd_data == mutant_odd_data);
+
+      // The capture registers load only after a read of their macro
+      assume (gold.read_done == mutant.read_done);
+      assume (gold.u_even_capture_gate.u_cell.state == mutant.u_even_capture_gate.u_cell.state);
+      assume (gold.u_odd_capture_gate.u_cell.state == mutant.u_odd_capture_gate.u_cell.state);
     end
   end
 

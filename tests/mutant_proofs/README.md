@@ -1,6 +1,6 @@
 # Mutant proofs
 
-The sign-off mutant check (default seed) leaves two mutants of the RTL that no run of the testbench catches. Each had been argued by hand to change no output. Here each one is checked with a formal tool instead. For every mutant we build a miter: the original RTL and the patched RTL are read side by side (every module renamed to `gold_*` and `mutant_*`), driven by the same inputs, and SBY with Yosys and Yices proves by k-induction that their outputs agree in every cycle. Where a unit's ports alone are not enough, the proof covers the units around it.
+The sign-off mutant check (default seed) left two mutants of the release 1.3 RTL that no run of the testbench catches. On the release 1.4 RTL its draw leaves one of them, fft_sum_overflow (now at `fft_sdf_stage.sv:330`), and tag_row_clock is no longer drawn; both proofs are kept and run on the current RTL. Each had been argued by hand to change no output. Here each one is checked with a formal tool instead. For every mutant we build a miter: the original RTL and the patched RTL are read side by side (every module renamed to `gold_*` and `mutant_*`), driven by the same inputs, and SBY with Yosys and Yices proves by k-induction that their outputs agree in every cycle. Where a unit's ports alone are not enough, the proof covers the units around it.
 
 | Folder | Mutant in the sign-off check | Verdict |
 | --- | --- | --- |
@@ -41,7 +41,7 @@ The unit alone can tell the mutant apart. The mutant's row 19 takes its write at
 
 In `unit` both copies share the macros' read data: the macro instances are removed, the mutant's read data is tied to the original's, and the pins of both copies are asserted equal. In `schedule` the transform's bins and the crossing's words are free, which covers restarts and frames cut short. In `crossing` clk_fabric is a free input, so the two clocks meet in every order. The bus rejects a remap with delay 15 (see "Remap packets" in the interface specification). Every signal that one job assumes comes from logic that the mutation does not touch and that does not depend on the fragment queue's outputs, so the three proofs together show that the channelizer's outputs are the same with the mutant.
 
-Assumptions: scan_en and test_mode are low, both resets are applied at power-up, and no FIFO word of the crossing holds delay 15 at power-up (true from a start of zeros, as in the sign-off check's own proofs). Synchronizers are modelled as two ideal flip-flops. Note that the proof is of the function with zero delays. Capturing row 19 on the falling edge leaves half a cycle for the paths into that row and from it to `tag_stage`, which this proof does not cover.
+In `unit` both copies also start with equal read_done flags and capture gate latches, since from release 1.4 each capture register loads only in the cycle after a read of its macro; without that the search told the copies apart from unequal start values alone. Assumptions: scan_en and test_mode are low, both resets are applied at power-up, and no FIFO word of the crossing holds delay 15 at power-up (true from a start of zeros, as in the sign-off check's own proofs). Synchronizers are modelled as two ideal flip-flops. Note that the proof is of the function with zero delays. Capturing row 19 on the falling edge leaves half a cycle for the paths into that row and from it to `tag_stage`, which this proof does not cover.
 
 ## Running
 
