@@ -49,9 +49,7 @@ export ECO_HOLD_MARGIN = 0.10
 export ECO_PORT_MARGIN = 0.10
 export ECO_CAP_MARGIN = 20
 export ECO_SLEW_MARGIN = 20
-# Share of the paths with slack on which the ECO stage sizes cells down
-export ECO_RECOVER_POWER = 100
-ECO_SETTINGS := ECO_PORT_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN ECO_RECOVER_POWER
+ECO_SETTINGS := ECO_PORT_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN
 
 # Global route (10_global_route)
 # Share of each layer's tracks withheld from the global router

@@ -166,12 +166,6 @@ repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MA
 repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_PORT_MARGIN)}] \
     -repair_tns 100 -verbose
 
-# Power recovery
-# Cells on paths with slack are sized down, with the setup margin above
-# kept, before hold repair so that hold sees the final sizes.
-repair_timing -recover_power $::env(ECO_RECOVER_POWER) \
-    -setup_margin [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_PORT_MARGIN)}] -verbose
-puts [format "ECO: after power recovery, setup %.3f ns (slow)" [worst max slow]]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Hold left under the margin
@@ -206,7 +200,16 @@ foreach name $leftovers {
 }
 incr moved_to_pins [move_beside_pins write]
 puts "ECO: $moved_to_pins cells moved beside macro pins"
-puts [format "ECO: after repair, new nets without wire: setup %.3f ns (slow), hold %.3f ns (fast)" \
+
+# Slew and capacitance after hold repair
+# A hold delay cell can land on a net that also runs far from the macro pin.
+# In 34fe7b3 a dlygate4sd3_1 drove an SRAM write data pin and a buffer 650 um
+# away (333 fF, 2.8 ns of slew at the slow corner), which nothing repaired,
+# since the new nets had no wire and the repair above came first. So the
+# changed block is estimated from placement and repaired once more.
+estimate_parasitics -placement
+repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
+puts [format "ECO: after repair, placement estimates: setup %.3f ns (slow), hold %.3f ns (fast)" \
     [worst max slow] [worst min fast]]
 
 # Only new and resized cells move while legalizing
