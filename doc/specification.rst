@@ -701,11 +701,12 @@ Clock gate placement
   changed nothing and was dropped.
 
 Power recovery
-  After timing repair on the routed block, the ECO stage sizes down cells on
-  paths with slack (repair_timing -recover_power), keeping its setup margin.
-  Release 1.3 had 21.6 mW in logic outside the flip-flops, and downsizing
-  reaches only the cells off the critical paths, so the expected saving is
-  below 1 mW.
+  After timing repair on the routed block, the ECO stage can size down cells
+  on paths with slack (repair_timing -recover_power). Release 1.3 had
+  21.6 mW in logic outside the flip-flops, and downsizing reaches only the
+  cells off the critical paths, so the expected saving was below 1 mW. In
+  the first candidate it resized 658 cells (-0.1% of area) and left the
+  worst setup slack at +0.005 ns at sign-off, so it was dropped.
 
 Two more measures follow from the table and were tried in the RTL but not
 taken into release 1.4. Every sample is written into all four history

@@ -145,7 +145,9 @@ still drove every gated branch.
 
 Power recovery in the ECO stage resized 655 cells for -0.1% of area in that
 trial and left the worst setup slack at +0.150 ns before the stage's
-reroute; its own share is below the estimate's resolution.
+reroute; its own share is below the estimate's resolution. In the first
+release candidate it took the sign-off setup slack down to +0.005 ns (run
+candidate_3583176), so it was taken out again.
 
 Trials not taken
 ----------------
