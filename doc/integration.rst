@@ -315,12 +315,14 @@ at 0.021 ohm per square, 4 um wide, 26 stripes a net).
 
 The specification's static drop limit is 3% of 1.2 V, or 36 mV, on each rail,
 counted from the supply of the chip to any cell in the block. The drops of the
-chip and of the block add up. The drop inside the block, from its TopMetal1
-pins, was 1.22 mV (0.10%) on VDD and 3.09 mV (0.26%) on VSS in run
-release_08277e4, with the activity of the workload run. The drop of the chip,
-up to and along the stripes of each copy, must therefore stay within 34.78 mV
-on VDD and 32.91 mV on VSS. Each copy draws 119.2 mW at the typical corner in
-the same workload run, or about 99 mA.
+chip and of the block add up. Each copy of release 1.4 draws 99.6 mW at the
+typical corner in the workload run, or about 83 mA (release 1.3: 119.2 mW,
+99 mA). The drop inside the block, from its TopMetal1 pins, was 0.99 mV
+(0.08%) on VDD and 1.22 mV (0.10%) on VSS in run release_1_4, with the
+activity of that run (release 1.3: 1.22 and 3.09 mV). The drop of the chip,
+up to and along the stripes of each copy, must therefore stay within
+35.01 mV on VDD and 34.78 mV on VSS. For the same grid of the chip the
+current of eight copies falls by 16%, and so does the chip's own drop.
 
 TopMetal2 belongs to the chip, and the block uses nothing above TopMetal1.
 Signals inside the block use Metal1 to Metal5, so chip signals can cross the
@@ -340,9 +342,9 @@ reach into the area of each copy.
 The block's timing was signed off without fill capacitance, and its SPEF holds
 none. Fill in the area of the block adds coupling that this SPEF does not
 contain, so the chip must time the copies on parasitics extracted after fill.
-The margins of the block in run release_08277e4 were +0.325 ns of setup slack
-at clk_sample and +2.165 ns at clk_fabric (slow corner), and +0.096 ns of hold
-slack (fast corner).
+The margins of release 1.4 in run release_1_4 were +0.321 ns of setup slack
+(slow corner) and +0.084 ns of hold slack (fast corner), against +0.325 ns
+and +0.096 ns in release 1.2 and 1.3 (run release_08277e4).
 
 The kit's density deck on the unfilled GDS measured the following. These are
 global figures over the block alone, from run drc_extra_08277e4 on the GDS of
@@ -659,17 +661,15 @@ marks the five cells of ECO 1 as used.
 Hand-off views
 --------------
 
-``make eco1-handoff`` builds the views of release 1.3 from the ECO 1
-database into build/eco1/handoff (``make handoff`` those of the 1.2 database
-into build/handoff). Each Liberty file is written in a session that has only
-its own corner loaded, and without the input driver and the output load of
-the SDC, so that neither is counted into the arcs. The views below are those
-of release 1.3, from commit 78efbe1 and run release_1_3. Against the
-views of release 1.2 the LEF is equal, the Liberty values differ by at most
-16 ps (slow) and 6 ps (fast) on an arc, since one clk_fabric leaf carries one
-more register, and the SDCs refer some port delays to another register near
-the clock's mean arrival. The figures of the sections above, from run
-release_08277e4, hold for release 1.3 within those differences.
+``make handoff`` builds the views of release 1.4 into build/handoff. Each
+Liberty file is written in a session that has only its own corner loaded,
+and without the input driver and the output load of the SDC, so that
+neither is counted into the arcs. The views below are those of release 1.4,
+from the release commit and run release_1_4. The LEF is equal to that of
+release 1.3 byte for byte, outline and pins included. The clock trees are new, so the Liberty
+arcs, the clock insertion and the SDCs' reference registers differ. The
+figures of the sections above that name run release_08277e4 are those of
+release 1.2 and 1.3, and the views of release 1.4 take their place.
 
 .. list-table::
    :header-rows: 1
@@ -683,33 +683,33 @@ release_08277e4, hold for release 1.3 within those differences.
      - channelizer.gds
      - the full layout with the SRAM macros merged, without metal fill or
        seal ring
-     - release 1.3
-     - release_1_3
+     - release 1.4
+     - release_1_4
    * - LEF
      - channelizer.lef
      - outline, pins, supply stripes, and obstructions on Metal1 to
        TopMetal1 over the whole outline, without antenna figures
-     - release 1.3
-     - release_1_3
+     - release 1.4
+     - release_1_4
    * - Liberty
      - channelizer_slow.lib, channelizer_fast.lib
      - timing model of the block at the slow corner (1.08 V, 125 C) and at
        the fast corner (1.32 V, -40 C), functional mode, with the clock
        insertion delay, nominal (without the 5% derate)
-     - release 1.3
-     - release_1_3
+     - release 1.4
+     - release_1_4
    * - netlist
      - channelizer.v
      - Verilog gate netlist with scan, without filler cells
-     - release 1.3
-     - release_1_3
+     - release 1.4
+     - release_1_4
    * - SPEF
      - channelizer_slow.spef, channelizer_fast.spef
      - parasitics of the routed block without fill, for flat timing of the
        chip, with the capacitance scaled by 1.12 and 0.88 from the nominal
        extraction
-     - release 1.3
-     - release_1_3
+     - release 1.4
+     - release_1_4
    * - SDC
      - channelizer_func_slow.sdc, channelizer_func_fast.sdc,
        channelizer_shift_slow.sdc, channelizer_shift_fast.sdc,
@@ -717,32 +717,29 @@ release_08277e4, hold for release 1.3 within those differences.
      - constraints for the three modes at each corner, written out with each
        port delay referred to a register clock pin, and the crossing
        exceptions
-     - release 1.3
-     - release_1_3
+     - release 1.4
+     - release_1_4
    * - spare cells
      - channelizer_spares.txt
      - every spare cell with its master, place (um, lower left),
-       orientation and state (free, or used by ECO 1)
-     - release 1.3
-     - release_1_3
+       orientation and state (all free)
+     - release 1.4
+     - release_1_4
 
 Each SDC view was written in a session with only its own corner loaded, so
 each port delay refers to the register that sign-off picks at that corner.
 The chip should therefore read each corner with its own SDC. A read-back of
-the views of commit 78efbe1 in a plain OpenSTA session (run release_1_3) gave
-sign-off's setup and hold slacks in all three modes at both corners, as the
-read-back of the 08277e4 views had (run views_08277e4).
+the views of release 1.4 in a plain OpenSTA session (run release_1_4) gave
+sign-off's setup and hold slacks in all three modes at both corners (VIEWS
+PASS).
 
 Sign-off state
 --------------
 
-Release 1.3 passed sign-off in two configurations at commit 78efbe1, in
-modes func, shift and capture at the slow, typical and fast corners:
-signoff/channelizer.toml on the rebuilt 1.2 database (29 checks) and
-signoff/channelizer_eco1.toml on the ECO 1 database (31 checks, the frozen
-check and the faults of the new logic among them). Both passed in the working
-area that holds the reference of the locked limits, with ``--record`` and
-with ``--release`` (run release_1_3), and in a ``make signoff`` from an
-empty build in a clean clone (run signoff_1_3). What is left open or
-unchecked, with the reason for each item, is listed in "Channelizer release
-1.3", section "Open items".
+Release 1.4 passed sign-off at its release commit in modes func, shift and
+capture at the slow, typical and fast corners (signoff/channelizer.toml),
+in the working area that holds the reference of the locked limits, with
+``--record`` and with ``--release`` (run release_1_4), and in a ``make
+signoff`` from an empty build in a clean clone (run signoff_1_4). What is
+left open or unchecked, with the reason for each item, is listed in
+"Channelizer release 1.4", section "Open items".

@@ -1,80 +1,69 @@
-Channelizer release 1.3
+Channelizer release 1.4
 =======================
 
-Release 1.3 is the fourth hand-off of the uplink channelizer, one beam's 32-bin
+Release 1.4 is the fifth hand-off of the uplink channelizer, one beam's 32-bin
 polyphase channelizer with its subchannel switch, as a flat hard block in IHP
 SG13G2 (level ``channelizer``). It has six two-port 256x32 SRAM macros and
 runs at 136 MHz on clk_sample and 100 MHz on clk_fabric. The processor places
-eight copies, one per uplink beam. Release 1.3 is the layout of release 1.2
-with ECO 1, a fix that changes five metal and via masks and nothing else. It
-is built from commit 78efbe1, and its views come from that commit's build,
-judged in run release_1_3.
+eight copies, one per uplink beam. Release 1.4 is a full-layer spin of
+release 1.3 with the same function, clocks, outline, pins, macro places and
+supply grid, with ECO 1 designed into the RTL and less power. It is built
+from the commit that first holds these notes (named in run signoff_1_4),
+and its views come from that commit's build, judged in runs release_1_4 and
+signoff_1_4.
 
-Erratum of release 1.2
-----------------------
-
-In release 1.2 a remap for this beam that arrives on bus_in in the first two
-or three clk_fabric cycles after rst_sample_n falls is taken into the remap
-FIFO without evt_config_drop, and the flush that follows the reset discards
-it. The remap is lost and no port shows it, against "Channelizer interface",
-sections "Acceptance" and "Resets". The sample reset sets read_halted at
-once, but the write side sees it only through a two-stage synchronizer, and
-fifo_ready falls one edge after that. The extended reset_sample run loses 20
-remaps at 10 resets on the release 1.2 RTL and on its final netlist (run
-eco1_fault_08277e4). Release 1.2 stays buildable as it is, from commit
-08277e4.
-
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
 
-The RTL of release 1.2, its flow stages, constraints and synthesis settings
-are unchanged, so ``make`` rebuilds the 1.2 database. ECO 1 is applied to that
-database as a stage of its own.
+- ECO 1 is part of the RTL. write_open in remap_crossing is cleared through
+  a reset synchronizer of rst_sample_n in the clk_fabric domain
+  (u_sample_reset_fabric), asserted with the port and released on
+  clk_fabric, in place of the clk_sample domain's synchronized reset. Both
+  resets now reach each domain only through that domain's reset_sync, and no
+  crossing rests on a written reason alone. The contract in "Channelizer
+  interface" (sections "Remap packets" and "Resets") is that of release 1.3.
+- The bench run reset_sample has the ten resets of ECO 1's case and twelve
+  more held low for exactly one clk_sample period, the interface's minimum
+  low time, at phases over the whole clk_fabric period. The case generator
+  writes it. A runt shorter than that minimum is outside the interface,
+  because it can clear write_open and miss read_halted.
+- Power fell from 119.2 to 99.6 mW at the typical corner on the workload
+  run (table below). The clock trees use sg13g2_buf_4 leaves and a
+  sg13g2_buf_8 trunk every 200 um, without the tree builder's balancing
+  loads, in place of sg13g2_buf_16 everywhere and a trunk buffer every
+  100 um. The transform's delay lines of stages 1 and 2 are gated rings,
+  each stage's frame_phase lost its unused bits, the queue's capture
+  registers are clocked only after a read.
+- The ECO stage repairs slew and capacitance once more after its hold
+  repair, on placement estimates, so that a hold delay cell never drives a
+  long net alone (run candidate_3583176).
+- The floorplan keeps the core of release 1.3 (1988.64 by 1319.22 um) as a
+  setting instead of sizing it from the netlist. The LEF's outline and pins
+  equal those of release 1.3; the whole LEF is equal byte for byte.
+- The metal-only stage of ECO 1, its configuration channelizer-eco1 and its
+  make targets are gone. Release 1.3 builds from commit 78efbe1.
 
-- ECO 1 adds a clk_fabric register, write_open, which the synchronized
-  sample reset clears at once and read_halted_seen sets again. The FIFO
-  takes a push only while fifo_ready and write_open are both high, so every
-  remap that arrives after rst_sample_n falls is dropped with its own
-  evt_config_drop pulse. The RTL and testbench change is the patch
-  eco/channelizer_eco1.patch, which ``make`` applies to a copy under build/.
-- The register and its three gates are spare cells of island spare_c01_r03.
-  The stage eco/eco1.tcl connects them, routes only the 16 changed nets on
-  Metal2 and Metal3 with every other wire held, and cuts the freed branch of
-  the spare flip-flop's old clock net at Metal3. No cell is added, removed,
-  resized or moved, and the flip-flop joins scan chain 7 (571 flip-flops).
-- The changed masks are Metal1, Via1, Metal2, Via2 and Metal3, from a
-  layer-by-layer XOR of the two GDS files (run eco1_route):
+.. list-table:: Power by class at the typical corner, workload run (mW)
+   :header-rows: 1
 
-  .. list-table::
-     :header-rows: 1
-
-     * - Layer
-       - Differing shapes
-     * - Metal1 (8/0)
-       - 8
-     * - Via1 (19/0)
-       - 26
-     * - Metal2 (10/0)
-       - 412
-     * - Via2 (29/0)
-       - 94
-     * - Metal3 (30/0)
-       - 197
-     * - Via3 to TopMetal2, and every front-end layer
-       - 0
-
-- The interface states what happens to a remap in the cycle of the fall,
-  what a fabric reset in the same window does, a bound after overlapping
-  resets, and a minimum low time of one clock period for each reset port.
-- The ECO has its own sign-off configuration, signoff/channelizer_eco1.toml,
-  with the same limits, a frozen table that holds the base layers, the
-  placement, the pins, the pin order, the outline, the ports and the layers
-  Via3 to TopMetal2, and goals of no added, removed, resized or moved cell
-  and at most 16 rerouted nets. Three faults of the new logic must fail the
-  testbench. ``make signoff`` runs both configurations and the own checks on
-  both databases.
-- The spare list marks the five cells of ECO 1 as used. The LEF equals that
-  of release 1.2.
+   * - Class
+     - Release 1.3
+     - Release 1.4
+   * - clock
+     - 30.82
+     - 13.67
+   * - sequential
+     - 33.41
+     - 29.96
+   * - combinational
+     - 20.75
+     - 21.76
+   * - macro
+     - 34.22
+     - 34.22
+   * - total (leakage 0.01 within the classes)
+     - 119.19
+     - 99.61
 
 Contents
 --------
@@ -84,13 +73,13 @@ Contents
 
    * - Part
      - Folder
-   * - RTL in SystemVerilog, one module per file, frozen at commit 42773c1
-       with the change listed in "Uplink channelizer specification",
-       section "RTL freeze"
+   * - RTL in SystemVerilog, one module per file, with the changes listed in
+       "Uplink channelizer specification", section "RTL freeze"
      - rtl/
    * - bit-exact reference model, table generator and case generator
      - model/
-   * - self-checking testbench, its cases and the SRAM model it runs with
+   * - self-checking testbench, its cases, the SRAM model it runs with and
+       the proofs of the surviving mutants
      - tb/, tests/
    * - constraints for the modes func, shift and capture
      - constraints/
@@ -98,7 +87,7 @@ Contents
        the hand-off views
      - flow/
    * - the project's own checks (scan flush, fanout, clocks, latency,
-       four-state reset, floorplan and spares)
+       four-state reset, floorplan and spares) and the power estimate
      - scripts/
    * - sign-off configuration, locked limits and pending items
      - signoff/
@@ -106,19 +95,15 @@ Contents
        "Channelizer integration notes", "Channelizer design review" and
        these notes
      - doc/
-   * - ECO 1: the RTL and testbench patch, the extended run's case and its
-       generator, the metal-only stage, its constraint and make targets
-     - eco/
    * - the table of runs and a record of each run that decided something
      - runs/
 
 Views
 -----
 
-The chip team receives the views below, together with "Channelizer integration
-notes", which describes their contents and how eight copies are put together
-(sections "ECO 1" and "Hand-off views"). Every view of release 1.3 comes from
-the ECO database.
+The chip team receives the views below, together with "Channelizer
+integration notes", which describes their contents and how eight copies are
+put together (section "Hand-off views").
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +112,7 @@ the ECO database.
      - Files
    * - GDS
      - channelizer.gds
-   * - LEF, equal to that of release 1.2
+   * - LEF, outline and pins equal to those of release 1.3
      - channelizer.lef
    * - gate netlist
      - channelizer.v
@@ -139,155 +124,143 @@ the ECO database.
      - channelizer_func_slow.sdc, channelizer_func_fast.sdc,
        channelizer_shift_slow.sdc, channelizer_shift_fast.sdc,
        channelizer_capture_slow.sdc, channelizer_capture_fast.sdc
-   * - spare cells, each marked free or used
+   * - spare cells, all free
      - channelizer_spares.txt
 
-``make eco1-handoff`` runs the flow and ECO 1 as far as they need to and
-writes the views of release 1.3 into build/eco1/handoff (``make handoff``
-writes those of the 1.2 database into build/handoff). ``make signoff``
-rebuilds all stages from a clean checkout to GDS, applies ECO 1, writes both
-sets of views, runs the whole sign-off of both configurations
-(signoff/channelizer.toml and signoff/channelizer_eco1.toml) and the
-project's own checks on both databases, and fails if any part fails.
-In a clean clone with an empty build and an empty HOME, the 1.2 database
-and its views took 51 minutes (run signoff_1_3, beside other runs),
-ECO 1 with its views 5 minutes, and the two sign-off runs side by side
-20 minutes, with SIGNOFF PASS for both; the whole run took 86 minutes. Two builds gave every stage database
-and the ECO's DEFs equal. Each stage reruns only when the content of its
+``make handoff`` runs the flow as far as it needs to and writes the views
+into build/handoff. ``make signoff`` rebuilds all stages from a clean
+checkout to GDS, writes the views, runs the whole sign-off
+(signoff/channelizer.toml) and the project's own checks, and fails if any
+part fails. Its run in a clean clone is recorded in run signoff_1_4, with the time of each part. Each stage reruns only when the content of its
 inputs changes.
 
 The tools are the ``signoff`` command, OpenROAD, OpenROAD-flow-scripts, Yosys
-with read_slang, SBY with Yices, Verilator, Icarus Verilog, KLayout with its
-strmxor, GNU patch, Python 3 with NumPy, and the IHP SG13G2 kit.
+with read_slang, SBY with Yices, Verilator, Icarus Verilog, KLayout, Python 3
+with NumPy, and the IHP SG13G2 kit.
 
 Figures
 -------
 
-The results of commit 78efbe1 passed the whole sign-off in the working area
-that holds the reference of the locked limits, lock and goals among the
-checks: signoff/channelizer_eco1.toml with 31 checks and
-signoff/channelizer.toml with 29 (32 and 30 with the record compared), each in a run with ``--record`` and in a
-release run (run release_1_3). The project's own checks passed on both
-databases. The table gives the ECO 1 database, which is release 1.3; the
-rebuilt 1.2 database keeps the figures of release 1.2.
+The database passed the whole sign-off in the working area that holds the
+reference of the locked limits, lock and goals among the checks: 29 checks
+with ``--record`` (run release_1_4). The table gives release 1.4 against
+release 1.3.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Release 1.3 (ECO 1)
-   * - setup slack, clk_sample, worst of all modes and corners
+     - Release 1.3
+     - Release 1.4
+   * - setup slack, worst of all modes and corners
      - 0 ns at 7.35 ns, 5% OCV
-     - +0.325 ns, as in 1.2
-   * - setup slack, clk_fabric, slow corner
-     - 0 ns at 10.0 ns
-     - +2.165 ns
+     - +0.325 ns
+     - +0.321 ns
    * - hold slack, all corners, modes func, shift and capture
      - 0 ns
-     - +0.096 ns, as in 1.2
-   * - capture, setup and hold
-     - 0 ns at 40 ns
-     - +5.680 ns, +0.096 ns
-   * - write_open: recovery from the sample reset, and the fall of
-       rst_sample_n through it to the fabric registers (ECO stage report)
-     - 7.35 ns bound; within one clk_fabric period
-     - +4.942 ns; latest arrival 5.585 ns at fifo_ready
-   * - metal-only change
-     - no cell added, removed, resized or moved; at most 16 nets rerouted
-     - 0, 0, 0, 0; 16 nets; Via3 to TopMetal2 and the base layers unchanged
-   * - latency, last sample to first slot, delays at zero
+     - +0.096 ns
+     - +0.084 ns
+   * - power at typical, workload run
+     - at most 107.0 mW (goal of release 1.4)
+     - 119.19 mW
+     - 99.61 mW
+   * - latency, last sample to first slot
      - at most 88 cycles, the same in every frame
-     - 50 cycles in every bench run, and on the final netlist in the
-       fullscale and slip runs
-   * - throughput
-     - one frame per 32 cycles
-     - 32.0 cycles per frame
-   * - pass-through bus
-     - exactly 2 fabric cycles
-     - 2 in all runs
+     - 50 cycles
+     - 50 cycles
+   * - throughput, pass-through bus
+     - 32 cycles a frame, exactly 2 fabric cycles
+     - 32, 2
+     - 32, 2
    * - cells
-     - about 31,000 planned, at most 62,000
-     - 44,426 logic cells and 6,581 registers in the patched RTL's netlist,
-       59,225 placed, 1,152 of them spares (5 used by ECO 1)
-   * - outline and utilization
+     - at most 62,000
+     - 44,426 logic cells, 6,581 registers
+     - 45,774 logic cells, 6,582 registers, 60,180 placed
+   * - outline, utilization
      - 1.5:1, 53% at the floorplan
      - 2004.00 x 1334.34 um, 59.2% routed
+     - the same outline, 53.6% from the netlist, 57.8% routed
    * - static IR drop per rail
      - 3%
      - 0.26% (3.09 mV)
-   * - power at typical, workload run
-     - none
-     - 119.2 mW
+     - 0.10% (1.22 mV)
    * - clock slew at typical, port-register skew in func
      - 150 ps, 500 ps
      - 77.7 ps, 171 ps
-   * - scan chains
-     - each chain flushes
-     - 8 chains, 6,581 flip-flops; chain 7 has 571 with write_open
+     - 88.2 ps, 264 ps
    * - routing, antennas, DRC with the main rules, LVS
      - no marker, pass
-     - 0 router markers, all pass
-   * - line and branch coverage, patched RTL
+     - all pass
+     - all pass
+   * - line and branch coverage
      - 90%
      - 99.77%, 98.97%
-   * - mutants killed, patched RTL
+     - 99.77%, 98.98%
+   * - mutants killed
      - 26 of 30, 14 of 20
-     - 29 of 30 (3 more proved equivalent by sign-off, 1 set aside), 20 of
-       20; the three faults of the new logic fail the testbench
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
 
 Open items
 ----------
 
 ``signoff/pending`` is empty. The following are left open or were not checked.
 
-ECO 1
-  The four old nets that gain a pin in ECO 1 are routed again whole, on
-  Metal2 and Metal3, since appending a branch to an old wire did not work
-  (run eco1_route). The cut branch of the spare flip-flop's old clock net
-  leaves a stub of Via3, Metal4, Via4 and Metal5 on that net. The islands
-  carry no spare antenna diodes, and ECO 1 needed none. The hand-off does not
-  list the clock leaves that still have a free load. The extended
-  reset_sample run moves the fall of rst_sample_n against both clocks, but
-  not its rise or rst_fabric_n, and no test covers a runt on rst_sample_n
-  shorter than the interface's minimum low time ("Channelizer design
-  review", section "ECO 1").
-
-Hold at the first route
-  The first detailed route still loses hold at the SRAM inputs against the
-  global-route estimate. Wire RC per corner covers about a third of it. The
-  rest comes from the estimate's high capacitance on short clock branch
-  nets, which the extra hold uncertainty at the macro clock pins and the
-  ECO's repair on extracted parasitics cover (run hold_cause_c34804c).
-
-DRC with the kit's extra rules
-  The configuration leaves the extra rules out of the whole runs, because on
-  this die their decks took over an hour, and a release run of sign-off
-  leaves them out as well for a block over 10,000 cells. They were run once
-  on the GDS of release 1.2 (run drc_extra_08277e4) and once on the ECO 1
-  GDS (run release_1_3).
-
-Density
-  The block carries no metal fill, so every metal layer fails the kit's
-  density rules. Fill is left to the chip, for the reasons in "Uplink
-  channelizer specification", section "Metal fill and density".
-
-Lock in a clean checkout
-  The lock check needs the working area that holds the reference of the
-  locked limits, so ``make signoff`` in a clean checkout does not compare
-  the lock. The release's results were judged again in the working area,
-  where lock and goals passed.
-
-Timing models
-  The Liberty views are nominal, because write_timing_model does not apply
-  the 5% derate. The chip must apply the derate to them (run
-  views_08277e4).
-
-Surviving mutants
-  One mutant of the release runs' draw survives the testbench
-  (tag_row_clock). It is proved equivalent at the ports by k-induction
-  under stated assumptions only.
-
-Scan capture
-  The capture constraints rely on the ATPG rules in "Channelizer integration
-  notes", section "Test". The block does not enforce them.
+- The interface keeps the contract of release 1.3, and three minor findings
+  of the design review on it stay open ("Channelizer design review",
+  section "Release 1.4", findings 1 to 3): after two sample resets at the
+  minimum low time 71 ns apart, an own Icarus run saw the FIFO take a remap
+  first 16.1 fabric cycles after the second rise, against the stated 16
+  (those remaps are dropped with an event); a late release of
+  u_fabric_reset can move the bus out of reset one edge later than stated;
+  remaps in the FIFO at the fall of rst_fabric_n can still be applied,
+  where the interface says they are lost. No bench case covers them.
+- A runt on rst_sample_n shorter than the interface's minimum low time can
+  clear write_open and miss read_halted, which would leave the write side
+  closed until the next sample reset. The bench runs the minimum itself
+  (twelve resets in reset_sample); a runt is outside the interface, and RTL
+  simulation cannot show the hazard, since its asynchronous clears act on a
+  pulse of any width.
+- Two measures that the power table supports were tried and not taken: the
+  history macros interleaved by address (about -6.8 mW, but 2.2% more area
+  and 0.39 ns off the filter's product paths) and a valid bit per queue
+  entry in place of the clear writes (about -4.5 mW, but 55.7% starting
+  utilization against 53% +-1.5). Power recovery in the ECO stage gains
+  little (about 650 cells resized, -0.1% of area).
+- The islands carry no spare antenna diodes. Along the routing grid the
+  farthest register is 192 um from an island, against 136 um in a straight
+  line. The hand-off does not list clock leaves with a free load.
+- The six south islands sit on the row of the queues' read capture
+  registers, so some of those registers are placed a few um from their pins.
+- The first route still loses hold at the SRAM inputs against the global
+  route estimate, which the ECO's repair on extracted parasitics covers
+  (`runs/hold_cause_c34804c.rst`).
+- The Liberty models are nominal: write_timing_model does not apply the 5%
+  derate (`runs/views_08277e4.rst`).
+- DRC with the kit's extra rules and the density rules is not part of
+  `make signoff` or of a release run of a block over 10,000 cells, because
+  they take over half an hour on this die. They were run once on the GDS of each release (run release_1_4 for this one).
+- The block carries no metal fill, and each metal layer is under the kit's
+  minimum density. Fill is left to the chip, for the reasons in the
+  specification (Metal fill and density).
+- The lock check is not applicable in a clone outside the working area that
+  holds the locked limits' reference, so `make signoff` in a clean clone
+  does not compare the lock. The release's results were judged again in the
+  working area, where lock and goals passed.
+- One mutant of the sign-off draw survives the testbench: the stuck bit in
+  the halving saturation of transform stage 3's imaginary sum
+  (fft_sum_overflow), which no case reaches. `tests/mutant_proofs` proves it
+  equivalent, and keeps the proof of tag_row_clock (the inverted clock at a
+  tag row's gate, a survivor of release 1.3's draw), which holds under
+  stated assumptions only.
+- Two arms of the remap crossing's flush logic stay unreached: one needs a
+  nonzero read pointer copy after a flush, which only a random start gives,
+  and one is a default that no state reaches. The reset synchronizer's scan
+  arm is reached only in test mode.
+- The SRAM model that the testbench runs with is the project's own (the
+  kit's behaviour and a port collision check); the project's scan flush,
+  latency and reset scripts still use the kit's model.
+- ATPG for the capture mode must keep the rules in the integration notes
+  (Test), among them that a capture cycle changing rst_sample_n pulses
+  clk_sample alone; the block does not enforce them.

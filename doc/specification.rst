@@ -488,8 +488,11 @@ sg13g2_buf_8 every 200 um along the trunk and at the root, which drives
 under 80 fF. The tree builder's balancing loads are left out ("Power").
 Release 1.3 used sg13g2_buf_16 for every tree buffer and a trunk buffer every
 100 um. In the routed block, with extracted
-parasitics, the clock arrives at the registers as follows (ns, midpoint of
-early and late, from the project's clocks check in the run release_08277e4):
+parasitics, the clock of release 1.2 and 1.3 arrived at the registers as
+follows (ns, midpoint of early and late, from the project's clocks check in
+the run release_08277e4). With the smaller tree of release 1.4, sign-off's
+port-register skew at the slow corner is 0.264 ns on clk_sample and 0.226 ns
+on clk_fabric, and the clock-pin slew at typical 88 ps (run release_1_4).
 
 .. list-table::
    :header-rows: 1

@@ -8,9 +8,9 @@ The record of each run is the file named in the first column.
 
 signoff.csv is generated: sign-off writes it on a run with ``--record``
 (``make signoff SIGNOFF_ARGS=--record``). Its rows of channelizer come from
-run release_08277e4, and its rows of channelizer-eco1 from a working-area
-run with ``--record`` of ECO 1's results before commit 78efbe1; both were
-written again unchanged in run release_1_3.
+run release_1_4, a working-area run with ``--record`` of the release 1.4
+database. Its rows of channelizer-eco1 are those of release 1.3 (run
+release_1_3); no configuration reads them now.
 
 .. list-table::
    :header-rows: 1
@@ -446,3 +446,43 @@ written again unchanged in run release_1_3.
      - 0
      - 0
      - 975,118
+
+   * - power_1_3
+     - 78efbe1
+     - sign-off's power check alone on the release 1.3 database, summed by unit and kind: 119.19 mW
+     - +0.325
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 975,118
+
+   * - power_measures
+     - d012b04 to 3583176
+     - power estimate at the clock tree for each measure (clock tree 121.9 to 103.3 mW on 1.3's placement); trial flow with the RTL measures to sign-off's power check (117.21 mW)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+
+   * - candidate_3583176
+     - 3583176
+     - first release 1.4 candidate, sign-off with --record: all pass but electrical (hold cell on a 1,300 um SRAM data net); 99.42 mW
+     - +0.005
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 935,390
+
+   * - release_1_4
+     - c7a2daa flow
+     - clean clone's build from empty; working-area sign-off with --record (SIGNOFF PASS, 29 checks, 99.61 mW), views read back, extra DRC rules once
+     - +0.321
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 937,695
