@@ -8,8 +8,7 @@ runs at 136 MHz on clk_sample and 100 MHz on clk_fabric. The processor places
 eight copies, one per uplink beam. Release 1.4 is a full-layer spin of
 release 1.3 with the same function, clocks, outline, pins, macro places and
 supply grid, with ECO 1 designed into the RTL and less power. It is built
-from the commit that first holds these notes (named in run signoff_1_4),
-and its views come from that commit's build, judged in runs release_1_4 and
+from commit d033f76, and its views come from that commit's build, judged in runs release_1_4 and
 signoff_1_4.
 
 Changes from release 1.3
@@ -131,7 +130,10 @@ put together (section "Hand-off views").
 into build/handoff. ``make signoff`` rebuilds all stages from a clean
 checkout to GDS, writes the views, runs the whole sign-off
 (signoff/channelizer.toml) and the project's own checks, and fails if any
-part fails. Its run in a clean clone is recorded in run signoff_1_4, with the time of each part. Each stage reruns only when the content of its
+part fails. In a clean clone with an empty HOME it gave SIGNOFF PASS at
+commit d033f76 (run signoff_1_4), on a build that began empty at commit
+34fe7b3 and whose ECO stage ran again at c7a2daa; the commits in between
+change no other input of the flow. Each stage reruns only when the content of its
 inputs changes.
 
 The tools are the ``signoff`` command, OpenROAD, OpenROAD-flow-scripts, Yosys
@@ -143,7 +145,9 @@ Figures
 
 The database passed the whole sign-off in the working area that holds the
 reference of the locked limits, lock and goals among the checks: 29 checks
-with ``--record`` (run release_1_4). The table gives release 1.4 against
+with ``--record`` and 30 in a release run (run release_1_4), and in
+``make signoff`` in a clean clone (29 checks, run signoff_1_4), where every
+own check passed too. The table gives release 1.4 against
 release 1.3.
 
 .. list-table::
@@ -240,7 +244,7 @@ Open items
   derate (`runs/views_08277e4.rst`).
 - DRC with the kit's extra rules and the density rules is not part of
   `make signoff` or of a release run of a block over 10,000 cells, because
-  they take over half an hour on this die. They were run once on the GDS of each release (run release_1_4 for this one).
+  they take over half an hour on this die. They were run once on the GDS of each release up to 1.3; on the GDS of release 1.4 the run had not finished when these notes were written (run release_1_4).
 - The block carries no metal fill, and each metal layer is under the kit's
   minimum density. Fill is left to the chip, for the reasons in the
   specification (Metal fill and density).

@@ -486,3 +486,13 @@ release_1_3); no configuration reads them now.
      - 0
      - 0
      - 937,695
+
+   * - signoff_1_4
+     - d033f76
+     - make signoff in a clean clone, empty HOME, on a build begun empty at 34fe7b3 (ECO stage again at c7a2daa): SIGNOFF PASS, 29 checks, record 19 of 19, own checks pass
+     - +0.321
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 937,695

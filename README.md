@@ -11,15 +11,18 @@ carrier can be split across gaps or rebuilt from fragments without a phase
 step. The block runs at 136 MHz (clk_sample) and 100 MHz (clk_fabric), with
 six two-port 256x32 SRAM macros.
 
-**Release 1.4** is the commit that first holds this text (named in `runs/signoff_1_4.rst` and in the records commit after it): a full-layer spin with the same function,
+**Release 1.4** is commit d033f76: a full-layer spin with the same function,
 clocks, outline and pins as release 1.3, ECO 1 designed into the RTL, and
 99.6 mW at the typical corner on the workload run, against 119.2 mW for
-release 1.3 (16.4% less, goal at most 107.0). Its `make signoff` from an
-empty build in a clean clone gave SIGNOFF PASS in the modes func, shift and
-capture, and every own check passed (`runs/signoff_1_4.rst`). The views of
+release 1.3 (16.4% less, goal at most 107.0). Its `make signoff` in a
+clean clone with an empty HOME gave SIGNOFF PASS in the modes func, shift
+and capture (29 checks, record 19 of 19), and every own check passed. The
+build in that clone began empty, but at commit 34fe7b3, and the ECO stage
+ran again at c7a2daa before the release commit; the commits in between
+change no other input of the flow, so `make signoff` at d033f76 rebuilt
+nothing (`runs/signoff_1_4.rst` gives each step). The views of
 `make handoff` at that commit are the ones handed to the chip
-(`doc/release.rst`). Commits after it change documents, run records and the
-harness of one mutant proof, which `make signoff` does not run.
+(`doc/release.rst`). Commits after it change only run records and documents.
 
 | Release | Commit | What it was |
 |---|---|---|
@@ -27,7 +30,7 @@ harness of one mutant proof, which `make signoff` does not run.
 | 1.1 | c34804c | more setup margin on the same RTL (+0.291 ns) |
 | 1.2 | 08277e4 | 64 spare islands for metal-only fixes (+0.325 ns) |
 | 1.3 | 78efbe1 | the 1.2 layout with ECO 1, a fix in metal only (remaps at the fall of rst_sample_n) |
-| 1.4 | this release | full-layer spin: ECO 1 in the RTL, power from 119.2 to 99.6 mW |
+| 1.4 | d033f76 | full-layer spin: ECO 1 in the RTL, power from 119.2 to 99.6 mW |
 
 Release 1.3 still builds from its commit: `git checkout 78efbe1` and `make
 signoff` there rebuild the 1.2 database, apply ECO 1 and sign off both.
@@ -40,14 +43,14 @@ build of run release_1_4.
 
 ## Status
 
-**SIGNOFF PASS** for release 1.4 in the modes func, shift and capture, with
-nothing pending, in the working area where the locked limits' reference
-lies: `signoff run signoff/channelizer.toml --record` passed with 29 checks,
-lock and goals among them, power_mw 99.61 against the goal of at most 107.0
-(run release_1_4). The database was built from an empty folder in a clean
-clone with an empty HOME, and `make signoff` of the release commit in that
-clone is recorded in `runs/signoff_1_4.rst`. The table gives the
-specification's targets against the measured results.
+**SIGNOFF PASS** for release 1.4 at commit d033f76 in the modes func,
+shift and capture, with nothing pending: `make signoff` in the clean clone
+(29 checks, lock not applicable there, `runs/signoff_1_4.rst`), and in the
+working area where the locked limits' reference lies, on the same build,
+with `--record` (29 checks) and with `--release` (30 checks, lock, goals and
+record among them, run release_1_4). power_mw is 99.61 against the goal of
+at most 107.0. The table gives the specification's targets against the
+measured results.
 
 | Target | Limit | Measured (release 1.4) | Run | State |
 |---|---|---|---|---|
@@ -73,7 +76,7 @@ specification's targets against the measured results.
 | frame_phase / bin_index loads (own check) | at most 16 in the routed database | at most 13, 411 copies | release_1_4 | met |
 | Gate simulation, equivalence, crossings, LVS | pass | all pass | release_1_4 | met |
 | DRC, the kit's main rules | no marker | pass | release_1_4 | met |
-| DRC, the kit's extra rules | no marker | run once on this GDS outside `make signoff` (run release_1_4) | release_1_4 | see the run |
+| DRC, the kit's extra rules | no marker | run once on this GDS outside `make signoff`; not finished when these records were written (run release_1_4) | release_1_4 | open |
 | DRC, density | no marker | every metal layer under its minimum, since the block carries no metal fill | release_1_4 | open, fill left to the chip |
 | Line and branch coverage | 90% | 99.77% lines, 98.98% branches | release_1_4 | met |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30 (2 more proved equivalent by sign-off, 1 set aside), 20 of 20; the survivor is proved equivalent by the project's proof | release_1_4 | met |
@@ -136,7 +139,7 @@ the ECO stage was tried and dropped (run candidate_3583176).
   derate (`runs/views_08277e4.rst`).
 - DRC with the kit's extra rules and the density rules is not part of
   `make signoff` or of a release run of a block over 10,000 cells, because
-  they take over half an hour on this die. They were run once on the GDS of each release (run release_1_4 for this one).
+  they take over half an hour on this die. They were run once on the GDS of each release up to 1.3; on the GDS of release 1.4 the run had not finished when these records were written (run release_1_4).
 - The block carries no metal fill, and each metal layer is under the kit's
   minimum density. Fill is left to the chip, for the reasons in the
   specification (Metal fill and density).
@@ -180,7 +183,9 @@ check and the four-state reset check. With the CI inputs of commit 604f52a, `.ci
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
 hand-off views, runs the whole sign-off and the project's own checks on the
-final database, and fails if any part fails. Its run in a clean clone is recorded in run signoff_1_4, with the time of each part.
+final database, and fails if any part fails. In the clean clone of release
+1.4 the sign-off and the own checks took 32 minutes, and the flow about 75
+minutes from an empty build on a busy machine (`runs/signoff_1_4.rst`).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, against
 which sign-off's `record` check holds later runs. Each stage reruns only when
 the content of its inputs changes, so after a change to one stage only that
