@@ -331,10 +331,11 @@ block only on TopMetal2, beside the straps.
 Metal fill and density
 ----------------------
 
-The block is delivered without metal fill. The flow places filler cells, which
-bring Activ and GatPoly to their density, but no metal fill, so every metal
-layer is below the kit's minimum density and the block has no TopMetal2 at
-all. Fill is left to the chip. The kit's fill script fills only inside a seal
+The block is delivered without metal fill. The flow places filler cells but
+no metal fill, so every metal layer is below the kit's minimum density and
+the block has no TopMetal2 at all. In release 1.4 the global Activ density
+is also below the 35% of rule AFil.g (run release_1_4), which it met up to
+release 1.3, so the chip's fill must cover Activ too. Fill is left to the chip. The kit's fill script fills only inside a seal
 ring, which the block does not have, and TopMetal2 and the 800 x 800 um
 density windows belong to the chip. Fill at the chip level will therefore
 reach into the area of each copy.

@@ -244,9 +244,10 @@ Open items
   derate (`runs/views_08277e4.rst`).
 - DRC with the kit's extra rules and the density rules is not part of
   `make signoff` or of a release run of a block over 10,000 cells, because
-  they take over half an hour on this die. They were run once on the GDS of each release up to 1.3; on the GDS of release 1.4 the run had not finished when these notes were written (run release_1_4).
+  they take over half an hour on this die. They were run once on the GDS of each release (run release_1_4 for this one): no marker from the main and extra rules, and only density rules fail.
 - The block carries no metal fill, and each metal layer is under the kit's
-  minimum density. Fill is left to the chip, for the reasons in the
+  minimum density; from release 1.4 the global Activ density is under its
+  35% too (AFil.g), since the smaller clock buffers hold less Activ. Fill is left to the chip, for the reasons in the
   specification (Metal fill and density).
 - The lock check is not applicable in a clone outside the working area that
   holds the locked limits' reference, so `make signoff` in a clean clone

@@ -1040,9 +1040,11 @@ chain; the stitching stage and the scan flush check leave them out by name.
 Metal fill and density
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The block is delivered without metal fill, and fill is left to the chip. The
-filler cells keep Activ and GatPoly above their minimum density, but every
-metal layer stays below the kit's minimum, so the kit's density rules are not
+The block is delivered without metal fill, and fill is left to the chip. Up
+to release 1.3 the filler cells kept Activ above its minimum global density.
+In release 1.4 it is below the 35% of rule AFil.g, since the smaller clock
+buffers hold less Activ (run release_1_4), so the chip's fill must bring
+Activ up as well. Every metal layer stays below the kit's minimum, so the kit's density rules are not
 part of the block's sign-off. We leave fill to the chip because the kit's
 fill script fills only inside a seal ring, which a block does not have, and
 because TopMetal2 and the 800 x 800 um density windows belong to the chip

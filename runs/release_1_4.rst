@@ -41,10 +41,9 @@ build, and these runs judged it.
      - SIGNOFF PASS channelizer, 30 checks (lock 3 of 3, goals 7 of 7,
        record 19 of 19), report marked ``"release": true``
    * - extra DRC rules and density on the GDS, once
-     - from 23:05
-     - not finished when this record was written: density, extra1 to
-       extra5, wells, front and back decks done, extra0 still running
-       after 65 minutes
+     - 23:05 to 00:14
+     - FAIL drc, 3 of 16 items: the main and extra rules give no marker;
+       every failure is a density rule
 
 From the --record run::
 
@@ -79,3 +78,17 @@ power_1_4.
 The extra DRC run used a copy of the configuration with ``extra_rules`` and
 ``density`` on and patience 12 (build/variants/channelizer.toml, from
 ``sed`` on signoff/channelizer.toml), ``signoff run ... --only drc``.
+
+::
+
+    FAIL  drc          3 of 16 items passed, 4108 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1002.00, 667.17) in channelizer
+            fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.' at (1002.00, 667.17) in channelizer
+
+The failing rules are the twelve of release 1.2 and 1.3 (M1.j, M1Fil.h, M2.j
+to M5.j, M2Fil.h to M5Fil.h, TM1.c and TM2.c), since the block carries no
+metal fill, and AFil.g, the global Activ density of 35%, which release 1.3
+met. The clock trees now use sg13g2_buf_4 and sg13g2_buf_8 in place of
+sg13g2_buf_16, which hold less Activ, and filler cells hold none. Fill is
+left to the chip, Activ included. The run took 68 minutes beside two
+sign-off runs.

@@ -76,8 +76,8 @@ measured results.
 | frame_phase / bin_index loads (own check) | at most 16 in the routed database | at most 13, 411 copies | release_1_4 | met |
 | Gate simulation, equivalence, crossings, LVS | pass | all pass | release_1_4 | met |
 | DRC, the kit's main rules | no marker | pass | release_1_4 | met |
-| DRC, the kit's extra rules | no marker | run once on this GDS outside `make signoff`; not finished when these records were written (run release_1_4) | release_1_4 | open |
-| DRC, density | no marker | every metal layer under its minimum, since the block carries no metal fill | release_1_4 | open, fill left to the chip |
+| DRC, the kit's extra rules | no marker | 0 markers from the main and extra decks, run once outside `make signoff` | release_1_4 | met |
+| DRC, density | no marker | every metal layer under its minimum, since the block carries no metal fill, and the global Activ density (AFil.g) under 35%, which 1.3 met | release_1_4 | open, fill left to the chip |
 | Line and branch coverage | 90% | 99.77% lines, 98.98% branches | release_1_4 | met |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30 (2 more proved equivalent by sign-off, 1 set aside), 20 of 20; the survivor is proved equivalent by the project's proof | release_1_4 | met |
 
@@ -139,9 +139,10 @@ the ECO stage was tried and dropped (run candidate_3583176).
   derate (`runs/views_08277e4.rst`).
 - DRC with the kit's extra rules and the density rules is not part of
   `make signoff` or of a release run of a block over 10,000 cells, because
-  they take over half an hour on this die. They were run once on the GDS of each release up to 1.3; on the GDS of release 1.4 the run had not finished when these records were written (run release_1_4).
+  they take over half an hour on this die. They were run once on the GDS of each release (run release_1_4 for this one): no marker from the main and extra rules, and only density rules fail.
 - The block carries no metal fill, and each metal layer is under the kit's
-  minimum density. Fill is left to the chip, for the reasons in the
+  minimum density; from release 1.4 the global Activ density is under its
+  35% too (AFil.g), since the smaller clock buffers hold less Activ. Fill is left to the chip, for the reasons in the
   specification (Metal fill and density).
 - The lock check is not applicable in a clone outside the working area that
   holds the locked limits' reference, so `make signoff` in a clean clone
