@@ -247,7 +247,7 @@ Open items
   they take over half an hour on this die. They were run once on the GDS of each release (run release_1_4 for this one): no marker from the main and extra rules, and only density rules fail.
 - The block carries no metal fill, and each metal layer is under the kit's
   minimum density; from release 1.4 the global Activ density is under its
-  35% too (AFil.g), since the smaller clock buffers hold less Activ. Fill is left to the chip, for the reasons in the
+  35% too (AFil.g), most likely because the smaller clock buffers hold less Activ (not measured). Fill is left to the chip, for the reasons in the
   specification (Metal fill and density).
 - The lock check is not applicable in a clone outside the working area that
   holds the locked limits' reference, so `make signoff` in a clean clone

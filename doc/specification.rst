@@ -1042,8 +1042,8 @@ Metal fill and density
 
 The block is delivered without metal fill, and fill is left to the chip. Up
 to release 1.3 the filler cells kept Activ above its minimum global density.
-In release 1.4 it is below the 35% of rule AFil.g, since the smaller clock
-buffers hold less Activ (run release_1_4), so the chip's fill must bring
+In release 1.4 it is below the 35% of rule AFil.g, most likely because the smaller clock
+buffers hold less Activ (not measured, run release_1_4), so the chip's fill must bring
 Activ up as well. Every metal layer stays below the kit's minimum, so the kit's density rules are not
 part of the block's sign-off. We leave fill to the chip because the kit's
 fill script fills only inside a seal ring, which a block does not have, and

@@ -89,6 +89,6 @@ The failing rules are the twelve of release 1.2 and 1.3 (M1.j, M1Fil.h, M2.j
 to M5.j, M2Fil.h to M5Fil.h, TM1.c and TM2.c), since the block carries no
 metal fill, and AFil.g, the global Activ density of 35%, which release 1.3
 met. The clock trees now use sg13g2_buf_4 and sg13g2_buf_8 in place of
-sg13g2_buf_16, which hold less Activ, and filler cells hold none. Fill is
+sg13g2_buf_16, which most likely hold less Activ (not measured), and filler cells hold none. Fill is
 left to the chip, Activ included. The run took 68 minutes beside two
 sign-off runs.
