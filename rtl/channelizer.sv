@@ -58,6 +58,16 @@ module channelizer (
     .reset_n_out (sample_reset_fabric_n)
   );
 
+  // The fabric reset as the read side of the remap FIFO sees it
+  logic fabric_reset_sample_n;
+
+  reset_sync u_fabric_reset_sample (
+    .clk         (clk_sample),
+    .reset_n_in  (rst_fabric_n),
+    .test_mode   (test_mode),
+    .reset_n_out (fabric_reset_sample_n)
+  );
+
   // Sample input and tap history
   logic                  history_write;
   logic [7:0]            history_address;
@@ -298,6 +308,7 @@ module channelizer (
     .clk_sample            (clk_sample),
     .sample_reset_n        (sample_reset_n),
     .sample_reset_fabric_n (sample_reset_fabric_n),
+    .fabric_reset_sample_n (fabric_reset_sample_n),
     .scan_en               (scan_en),
     .fifo_push             (fifo_push),
     .fifo_payload          (fifo_payload),

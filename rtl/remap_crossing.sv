@@ -10,6 +10,7 @@ module remap_crossing (
   input  logic         clk_sample,
   input  logic         sample_reset_n,
   input  logic         sample_reset_fabric_n,
+  input  logic         fabric_reset_sample_n,
   input  logic         scan_en,
   input  logic         fifo_push,
   input  logic [104:0] fifo_payload,
@@ -217,8 +218,20 @@ module remap_crossing (
   // A sample reset sets read_halted, which the write side answers with a stop
   // request. The read side resumes only after that request has come and gone,
   // and the acknowledge is raised only in answer to a request.
+  //
+  // A fabric reset halts the read side as a sample reset does, from the first
+  // clk_sample edge after the fall of rst_fabric_n: fabric_reset_sample_n
+  // falls with the port, through the fabric reset's own synchronizer in this
+  // domain, and clears read_halted's, read_running's and remap_valid's next
+  // state. A word written at or after the fall shows in write_gray_seen two
+  // sample edges later at the earliest, so it is never loaded. The halt acts
+  // at an edge, not through the reset pins, because remap_valid reaches the
+  // loader's registers within the cycle: cleared at once, it could be taken
+  // by some of them and not by others.
   always_ff @(posedge clk_sample or negedge sample_reset_n) begin
     if (!sample_reset_n) begin
+      read_halted <= 1'b1;
+    end else if (!fabric_reset_sample_n) begin
       read_halted <= 1'b1;
     end else if (stop_request_seen) begin
       read_halted <= 1'b0;
@@ -227,6 +240,8 @@ module remap_crossing (
 
   always_ff @(posedge clk_sample or negedge sample_reset_n) begin
     if (!sample_reset_n) begin
+      read_running <= 1'b0;
+    end else if (!fabric_reset_sample_n) begin
       read_running <= 1'b0;
     end else if (read_running) begin
       if (stop_request_seen) begin
@@ -282,7 +297,7 @@ module remap_crossing (
     if (!sample_reset_n) begin
       remap_valid <= 1'b0;
     end else begin
-      remap_valid <= remap_valid_next;
+      remap_valid <= remap_valid_next & fabric_reset_sample_n;
     end
   end
 

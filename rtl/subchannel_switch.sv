@@ -82,8 +82,17 @@ module subchannel_switch (
   logic boundary;
   logic apply;
 
+  // A batch applies at the first boundary after its scan is done, and only
+  // there. batch_ready falls on frame_start, one cycle after a boundary, so at
+  // a boundary that comes one cycle after another (a restart right after a
+  // regular boundary) it still shows the batch that the first one took, or
+  // one whose scan ended in the first one's cycle. No scan ends in a cycle of
+  // frame_start, so a batch that shows ready there waits for the next scan.
+  logic batch_due;
+
   assign boundary = bin_first | bin_restart;
-  assign apply = boundary & batch_ready;
+  assign batch_due = batch_ready & ~frame_start;
+  assign apply = boundary & batch_due;
 
   // Frame count and input register
   logic        lookup_valid;
@@ -277,7 +286,7 @@ module subchannel_switch (
       for (int bin = 0; bin < BINS; bin++) begin
         if (bin_restart) begin
           map_holdoff[bin] <= 4'd0;
-        end else if (batch_ready && touched[bin]) begin
+        end else if (batch_due && touched[bin]) begin
           map_holdoff[bin] <= batch_holdoff[4*toucher[bin] +: 4];
         end else begin
           map_holdoff[bin] <= aged(map_holdoff[bin]);
