@@ -30,7 +30,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 SIGNOFF_CONFIG := signoff/channelizer.toml
 
 .PHONY: all synth floorplan scan_replace power_grid clock_gates spares global_place detail_place place
-.PHONY: ci-place check-floorplan images early early-inputs clean-flow FORCE ci mutant-proofs
+.PHONY: ci-place check-floorplan check-floorplan-cut images early early-inputs clean-flow FORCE ci mutant-proofs
 
 all: place
 
@@ -113,6 +113,11 @@ place: detail_place
 CHECK_DATABASE ?= $(FLOW)/07_detail_place.odb
 check-floorplan: $(CHECK_DATABASE)
 	DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/logs/check_floorplan.log
+
+# The same check on a stitched database whose chain is cut after a
+# synchronizer's first stage: it must fail there
+check-floorplan-cut:
+	tests/chain_end/run.sh $(FLOW)/08_scan_chains.odb
 
 # CI: the flow through global placement, failing on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or a loose supply pin.

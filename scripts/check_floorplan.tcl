@@ -1,6 +1,7 @@
 # Floorplan and scan targets on a placed database ($DATABASE)
 
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] chain_walk.tcl]
 read_db $::env(DATABASE)
 
 set faults {}
@@ -267,32 +268,29 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set length 0
     set clocks {}
     set last ""
-    while {$net ne "NULL"} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
+    set ports {}
+    while {$net ne "NULL" && $length <= 100000} {
+        lassign [chain_loads $net] pins ports
+        set net "NULL"
+        foreach iterm $pins {
             if {[[$iterm getMTerm] getName] eq "SCD" && [dict exists $scan [[$iterm getInst] getName]]} {
                 set inst [$iterm getInst]
-                set next [[$inst findITerm Q] getNet]
+                set net [[$inst findITerm Q] getNet]
                 lappend clocks [clock_port [$inst findITerm CLK]]
                 lappend chained [$inst getName]
-                set last [$inst getName]
+                set last $inst
                 incr length
                 break
             }
         }
-        if {$next eq "NULL" || $length > 100000} break
-        set net $next
     }
     if {$length == 0} continue
     incr stitched
     set expected [expr {$chain < 6 ? "clk_sample" : "clk_fabric"}]
     set domains [lsort -unique $clocks]
     if {$domains ne [list $expected]} { fault "chain $chain runs on [join $domains {, }], not $expected" }
-    if {[lsearch -exact [lmap term [[$out getNet] getBTerms] { $term getName }] "scan_out\[$chain\]"] < 0 ||
-        [[$block findInst $last] findITerm Q] eq "NULL" || [[[$block findInst $last] findITerm Q] getNet] ne [$out getNet]} {
-        fault "chain $chain does not end on scan_out\[$chain\]"
-    }
-    if {[regexp {sync.*stage1|stage1.*sync} $last]} { fault "chain $chain ends on a synchronizer's first stage ($last)" }
+    if {[lsearch -exact $ports "scan_out\[$chain\]"] < 0} { fault "chain $chain does not end on scan_out\[$chain\]" }
+    if {[synchronizer_first $last]} { fault "chain $chain ends on a synchronizer's first stage ([$last getName])" }
     puts "Scan chain $chain: $length flip-flops on [join $domains ,]"
 }
 if {$stitched == 0} {

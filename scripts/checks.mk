@@ -17,7 +17,7 @@ RESET_NETLIST ?= $(FINAL_NETLIST)
 # OpenROAD's banner and information lines are kept in the logs only
 OPENROAD_QUIET := grep -vE '^(OpenROAD [0-9]|Features included|This program is licensed|Components of this program|\[INFO)'
 
-.PHONY: checks check-scan check-fanout check-clocks check-latency check-reset $(FINAL_NETLIST)
+.PHONY: checks check-scan check-fanout check-clocks check-latency check-reset check-targets $(FINAL_NETLIST)
 
 # The checks take their inputs as they are and never start the flow, so no
 # target depends on a database. The final netlist is written again whenever
@@ -56,7 +56,21 @@ check-latency: $(filter $(FINAL_NETLIST),$(LATENCY_NETLIST))
 check-reset: $(filter $(FINAL_NETLIST),$(RESET_NETLIST))
 	OUT=$(CHECKS)/reset_xcheck scripts/reset_xcheck.sh $(RESET_NETLIST)
 
-checks: check-scan check-fanout check-clocks check-latency check-reset
+# Floorplan and scan targets, chains included, once stitched and at the end
+TARGET_DATABASES ?= $(FLOW)/08_scan_chains.odb $(FINAL_DATABASE)
+check-targets:
+	@mkdir -p $(CHECKS)
+	status=0; \
+	for database in $(TARGET_DATABASES); do \
+	  name=$$(basename $$database .odb); \
+	  if [ ! -f $$database ]; then echo "TARGETS FAIL: no database $$database"; status=1; continue; fi; \
+	  DATABASE=$$database $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS)/check_targets_$$name.log 2>&1 \
+	    || { echo "TARGETS FAIL: $$database"; status=1; }; \
+	  grep -E '^(Die|Utilization|Scan chain|Scan chains|FAULT|Floorplan)' $(CHECKS)/check_targets_$$name.log | sed "s|^|$$name: |"; \
+	done; \
+	exit $$status
+
+checks: check-scan check-fanout check-clocks check-latency check-reset check-targets
 
 # Slew and capacitance against 90% of each pin's limit, at every corner, on
 # sign-off's parasitics. A margin target of the closure records, so it is
