@@ -448,10 +448,11 @@ and was not read.
        resolution. Such remaps are dropped with an event, so none is lost
        silently, but a monitor built on the stated bound would fail.
      - minor
-     - None in this release, whose interface keeps the contract of release
-       1.3. The bound for two handshake rounds with a late resolution at each
-       synchronizer, and a reset_flush case with a second sample reset at
-       each state of the write side, are open items.
+     - Closed in release 1.5, with no change to the design. The interface
+       now counts the bound from the end of the reset, the second clk_sample
+       edge after the rise, which lies at least 7.35 ns after it. Counted
+       so, the remap came at most 15.4 fabric cycles after the end, within
+       the bound of 16.
      - not covered (own Icarus run only)
    * - 2
      - rst_fabric_n rises within the setup window of a clk_fabric edge and
@@ -461,9 +462,9 @@ and was not read.
        The interface says two edges after the rise. This happened 15 times
        over eight seeds with random resolution.
      - minor
-     - None in this release, whose interface keeps the contract of release
-       1.3. Stating two or three edges when the rise meets an edge, as the
-       timing constants already do for the FIFO, is an open item.
+     - Closed in release 1.5 in the interface (sections "Resets" and
+       "Timing constants"), which states two edges after the rise, or three
+       when the rise meets an edge.
      - not covered (own Icarus run only)
    * - 3
      - A fabric reset alone with remaps in the FIFO. The read side keeps
@@ -472,10 +473,11 @@ and was not read.
        after the fall (1,217 of them at 696 fabric resets on one seed). The
        interface says these remaps are lost.
      - minor
-     - None in this release, whose interface keeps the contract of release
-       1.3. Saying that such a remap is either applied or lost, as the bench
-       already allows, is an open item.
-     - reset_fabric (its word that may be dropped in a flush), in part
+     - Fixed in release 1.5. The fabric reset halts the read side from the
+       first clk_sample edge after the fall (u_fabric_reset_sample), so only
+       a pop in the cycle of the fall still takes its remap, as the
+       interface now says.
+     - fabric_fall
    * - 4
      - Scan capture with test_mode at 1. rst_sample_n reaches write_open and
        both stages of u_sample_reset_fabric, which are clocked by clk_fabric.

@@ -202,7 +202,9 @@ register through a reset synchronizer of its own in the clk_fabric domain
 (u_sample_reset_fabric), asserted with rst_sample_n and released on
 clk_fabric, so that path stays inside clk_fabric and needs no exception. In
 release 1.3 write_open was cleared by the clk_sample domain's synchronized
-reset, a crossing with an exception of its own.
+reset, a crossing with an exception of its own. From release 1.5 the fabric
+reset reaches the FIFO's read side in the same way, through
+u_fabric_reset_sample in the clk_sample domain.
 
 The clock arrives at the port registers as follows, in run release_08277e4
 (functional mode, extracted parasitics). The arrival is the mean over the port
@@ -494,14 +496,15 @@ recovery and removal are timed against that domain's clock alone, with the
 same input budget as the other ports. A pattern may therefore change
 rst_sample_n only in step with clk_sample and rst_fabric_n only in step with
 clk_fabric, and both stay high through every shift. A capture cycle that
-changes a reset port pulses only that reset's clock. This matters most for
-rst_sample_n. It also reaches write_open and both stages of
-u_sample_reset_fabric on clk_fabric, and capture times their recovery and
-removal against clk_fabric from a budget on clk_sample, which holds only if
-the two clocks are not pulsed in the same cycle. Asserting it also sets the
-FIFO's read_halted flag at once, which a clk_fabric synchronizer samples
-without a hold check.
-No register that rst_fabric_n clears crosses into the clk_sample domain.
+changes a reset port pulses only that reset's clock. Each reset port also reaches
+the other domain. rst_sample_n reaches write_open and both stages of
+u_sample_reset_fabric on clk_fabric, and rst_fabric_n reaches both stages of
+u_fabric_reset_sample and the next state of read_halted, read_running and
+remap_valid on clk_sample. Capture times these against the other clock from a
+budget on the port's own clock, which holds only if the two clocks are not
+pulsed in the same cycle. Asserting rst_sample_n also sets the FIFO's
+read_halted flag at once, which a clk_fabric synchronizer samples without a
+hold check.
 
 Spare cells
 -----------

@@ -189,8 +189,10 @@ While out_valid is low, out_frame, out_slot, out_i and out_q are all zero.
 Warm-up
   After a sample reset or a realignment, out_valid stays low until output
   frame 16 counted from the aligning strobe's frame 0. From then on it stays
-  high until the next reset or slip. Input frames 0 to 6 never reach the
-  output, because their windows reach back before sample 0.
+  high until the next reset or slip. After a slip, every frame whose last
+  sample was on in_* at least three cycles before the deviating input still
+  comes out with out_valid high. out_valid then falls. Input frames 0 to 6
+  never reach the output, because their windows reach back before sample 0.
 
 Latency
   With all delays at zero, slot 0 of output frame ``m`` is on the outputs a
@@ -272,22 +274,31 @@ Acceptance
 
 Rate
   The FIFO holds eight packets and the block expands four per frame (32
-  sample cycles). It accepts bursts of eight back-to-back remaps for its beam,
-  and on average one remap in every eight fabric cycles.
+  sample cycles). From an empty FIFO it takes eight back-to-back remaps.
+  Later remaps find room only as the loader takes remaps out, at most four a
+  frame, so a burst of eight in every 64 fabric cycles, or one remap in every
+  eight, is never dropped.
 
 Apply time
   Each remap is applied at one input-frame boundary, the same for all its
-  bins. The loader takes a remap out of the FIFO only in phases 1 to 25 of a
-  switch frame, at most one every eight cycles, and spends eight cycles
-  expanding it. A remap taken out of the FIFO during switch frame ``n`` is
-  applied at the boundary of input frame ``n + 2``. The cycle counts behind
-  this rule are in the table under "Timing constants".
+  bins. Phase 0 of switch frame ``n`` is the clk_sample cycle that begins five
+  cycles before slot 0 of output frame ``n - 1`` is on out_*. The map for
+  input frame ``n`` is loaded at the edge that ends it. The loader takes a
+  remap out of the FIFO only in phases 1 to 25 of a switch frame, at most one
+  every eight cycles, and spends eight cycles expanding it. A remap taken out
+  of the FIFO during switch frame ``n`` is applied at the boundary of input
+  frame ``n + 2``. While the block hunts, and from a slip to the first
+  boundary of the new alignment, the time of a pop is free. Every remap taken
+  out of the FIFO then applies no later than input frame 7, the first one
+  written. The cycle counts behind this rule are in the table under "Timing
+  constants".
 
 Two remaps in one batch
   A bin covered by two remaps that apply at the same boundary takes the later
   remap's slot, delay and start. It still counts in the common start of the
   earlier remap, so the earlier carrier waits for that bin's queued frames
-  too.
+  too, and the slot that the earlier remap gives that bin counts among its
+  target slots.
 
 Common start
   A carrier moves at one boundary of the output frames. For a remap applied
@@ -320,12 +331,14 @@ cycle is 7.35 ns and a clk_fabric cycle 10 ns.
      - Value
    * - sample ``16m + 15`` on in_* to slot 0 of output frame ``m`` on out_*, all delays zero
      - 50 cycles
-   * - boundary of input frame ``m + 1`` (the clock edge that loads the map) to slot 0 of output frame ``m`` on out_*
+   * - start of phase 0 of switch frame ``m + 1`` (the cycle whose last edge loads the map for input frame ``m + 1``) to slot 0 of output frame ``m`` on out_*
      - 5 cycles
    * - remap on bus_in to the word in the FIFO
      - 2 fabric edges (stage one, then the FIFO)
-   * - word in the FIFO to the loader seeing it
-     - 3 clk_sample edges, 4 when a synchronizer resolves late
+   * - clk_fabric edge that writes a word into the FIFO to the first clk_sample cycle in which the loader can take it
+     - the cycle begins at the third clk_sample edge after it, the fourth when a synchronizer resolves late
+   * - pop to the first remap that can take its FIFO entry
+     - the remap taken into stage one at the third clk_fabric edge after the pop, the fourth when a synchronizer resolves late
    * - loader's pop window
      - phases 1 to 25 of the switch frame, one pop every 8 cycles
    * - pop in switch frame ``n`` to the boundary that applies it
@@ -334,7 +347,7 @@ cycle is 7.35 ns and a clk_fabric cycle 10 ns.
      - exactly 2 fabric cycles
    * - remap on bus_in to evt_config_drop for a dropped or rejected remap
      - 2 fabric cycles
-   * - strobe sample on in_* to evt_frame_slip and a realignment
+   * - deviating input on in_* (a strobe or a sample out of turn, a missing sample or strobe) to evt_frame_slip
      - 1 cycle
    * - end of a fabric reset alone to the FIFO taking remaps again
      - at most 13 fabric cycles
@@ -344,11 +357,17 @@ cycle is 7.35 ns and a clk_fabric cycle 10 ns.
        again
      - at most 16 fabric cycles
 
+The three reopening bounds are counted from the end of the reset to the
+clk_fabric edge that takes the remap into stage one. A reset ends at the
+second edge of its own clock after the port rises, or the third when the
+rise meets an edge and the first stage of its synchronizer resolves late.
+
 Resets
 ------
 
 Both resets are asserted asynchronously and released synchronously in their
-own domain, two clock edges after the port rises. Both clocks are expected to
+own domain, two clock edges after the port rises (three when the rise meets
+an edge). Both clocks are expected to
 run while a reset is asserted, and each reset port must be held low for at
 least one period of its own clock. No port accepts a transfer while the logic
 behind it is in reset.
@@ -368,7 +387,11 @@ Sample reset alone
 
 Fabric reset alone
   Both bus stages are cleared and evt_config_drop is low. The FIFO is flushed,
-  with its remaps lost. The active map, the data path and any remap that has
+  with its remaps lost. The loader's pops stop at the fall of rst_fabric_n. A
+  pop in the clk_sample cycle in which rst_fabric_n falls still takes its
+  remap, and from the next cycle on no pop takes one, so every remap still in
+  the FIFO then is lost. A fall less than 1 ns before a clk_sample edge can
+  count for the cycle after that edge. The active map, the data path and any remap that has
   already left the FIFO (even one still being expanded) are not touched, and
   the slot stream goes on. In the first fabric cycle
   after the reset ends, bus_in is taken into stage one. Remaps for this beam
@@ -385,7 +408,8 @@ Both resets together
 
 Remap FIFO
   The FIFO pointers have no asynchronous reset. On a reset of either domain,
-  pushes and pops stop, the read side clears its pointer and acknowledges,
+  pushes and pops stop (pops at the fall of either reset, as above), the read
+  side clears its pointer and acknowledges,
   the write side then clears its pointer, and both resume once the resets
   have ended and each side has seen the other's pointer at zero. A reset in
   one domain therefore never lets the other domain pop a stale word or lose
@@ -424,8 +448,9 @@ Where requests meet
      - it is dropped with evt_config_drop, or taken into the FIFO and lost in
        the flush. It is never applied
    * - a reset of either domain with remaps in the FIFO
-     - they are lost, and remaps already expanded are applied after a fabric
-       reset and dropped after a sample reset
+     - they are lost, and remaps already taken out of the FIFO are applied
+       after a fabric reset and dropped after a sample reset. A pop in the
+       clk_sample cycle in which rst_fabric_n falls takes its remap
    * - a read and a write, or two writes, on one address of an SRAM macro in
        the same cycle
      - never happens, because the macros leave it undefined. The history

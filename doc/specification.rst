@@ -208,11 +208,14 @@ Expansion
   packets are finished in any frame.
 
 Batches
-  The packets finished before the switch boundary of input frame ``M - 1``
-  form one batch. During frame ``M - 1`` the loader computes the common start
-  of every packet of the batch (below), and at the boundary of frame ``M`` the
-  batch is copied into the active map at once. Expansion of the next batch
-  goes on meanwhile in a second shadow.
+  The packets taken out of the FIFO during switch frame ``M - 2`` form one
+  batch. During frame ``M - 1`` the loader computes the common start of every
+  packet of the batch (below), and at the boundary of frame ``M`` the batch is
+  copied into the active map at once. Expansion of the next batch goes on
+  meanwhile in a second shadow. A batch is copied only at a boundary that
+  does not follow another one in the previous cycle. A restart one cycle
+  after a regular boundary therefore leaves the batch that the loader has
+  just formed for the next scan, and it applies one frame later.
 
 Records
   For every bin and every slot the switch keeps a record of how far ahead
@@ -316,6 +319,21 @@ change a Gray pointer in the middle of the other domain's cycle. The order
 matters. With both pointers at 5 (Gray 0111), an asynchronously cleared
 write pointer can reach the sample side before the reset does, and the loader
 then takes the difference for new entries and applies an old packet.
+
+A fabric reset stops the read side at its fall in the same way. It reaches
+the sample domain through a reset synchronizer of that domain
+(u_fabric_reset_sample), whose output falls with rst_fabric_n and sets
+read_halted, clears read_running and holds remap_valid low from the first
+clk_sample edge after the fall. The loader can then take only a remap that
+it pops in the cycle of the fall. We act at the edge rather than through the
+reset pins, because remap_valid reaches the loader's registers within the
+cycle, and cleared at once it could be taken by some of them and not by
+others. A word written at or after the fall shows in the synchronized write
+pointer two clk_sample edges later at the earliest, so it is never loaded.
+That matters because the fall reaches the flip-flops of bus stage one at
+different times. A push at the edge right after the fall can therefore store
+a word in which some bits are already cleared, and without the halt the read
+side would have handed it to the loader.
 
 A remap for this beam that arrives while the write side is flushing is
 dropped, and evt_config_drop pulses. That logic sits in the fabric domain,
@@ -430,8 +448,8 @@ The clocks are asynchronous to each other. Setup and hold are signed off at
 the slow corner (1.08 V, 125 C) and at the fast corner, with 5% early and late
 derates and extracted parasitics.
 
-The only crossings are the remap FIFO, its flush handshake and the two reset
-copies. Each crossing is bounded by set_max_delay of one sample period
+The only crossings are the remap FIFO, its flush handshake and each reset's
+copy in the other domain. Each crossing is bounded by set_max_delay of one sample period
 (7.35 ns) with the hold check removed, which keeps the skew between the bits
 of a Gray pointer below one period of either clock.
 
@@ -449,17 +467,22 @@ of a Gray pointer below one period of either clock.
      - bit_sync on each bit
    * - FIFO payload words
      - clk_fabric, clk_sample
-     - none, read only behind the synchronized write pointer
+     - none, read only behind the synchronized write pointer and never after
+       the fall of rst_fabric_n
    * - flush request and acknowledge
      - both ways
      - bit_sync
-   * - reset copies
-     - each domain into the other
+   * - read_halted, the read side's reset state
+     - clk_sample, clk_fabric
      - bit_sync
    * - sample reset to write_open
      - rst_sample_n, clk_fabric
      - reset_sync (u_sample_reset_fabric), asserted at once, released on
        clk_fabric
+   * - fabric reset to the FIFO's read side
+     - rst_fabric_n, clk_sample
+     - reset_sync (u_fabric_reset_sample), asserted at once, released on
+       clk_sample
 
 State that is held between frames is clocked through clock gates
 (clock_gate, the kit's latch-based sg13g2_slgcp_1). These are the active map,
@@ -635,6 +658,19 @@ Changes after the freeze:
        passes as before.
      - The power goal of release 1.4, at most 107.0 mW in sign-off's power
        check, 10% under release 1.3.
+   * - Release 1.5: u_fabric_reset_sample, which halts the remap FIFO's read
+       side from the first clk_sample edge after the fall of rst_fabric_n
+       ("Resets").
+     - The bench run fabric_fall and the crossing check with reset arrival
+       skew (tests/crossing_skew): a remap in the FIFO at a fabric reset was
+       still taken and applied, and a word pushed at the fall with bus stage
+       one partly cleared could be taken too.
+   * - Release 1.5: the switch copies a batch only at a boundary outside a
+       cycle of frame_start, and loads the hold-off counts on the same term
+       ("Configuration").
+     - The bench run slip_batch: at a restart one cycle after a regular
+       boundary the batch was applied twice, and the batch formed in between
+       was lost without an event.
 
 Power
 -----

@@ -51,7 +51,7 @@ reason = "asserted asynchronously and released through each domain's reset_sync"
 scheme = "other"
 from = ["rst_sample_n", "rst_fabric_n"]
 modes = ["capture"]
-reason = "test_mode passes each reset port straight to the reset pins of its own domain, and rst_sample_n also to write_open and u_sample_reset_fabric on clk_fabric; the tester changes a reset port only in a capture cycle that pulses that port's own clock alone, so capture times its recovery and removal"
+reason = "test_mode passes each reset port straight to the reset pins of its own domain, rst_sample_n also to write_open and u_sample_reset_fabric on clk_fabric, and rst_fabric_n also to u_fabric_reset_sample and the next state of read_halted, read_running and remap_valid on clk_sample; the tester changes a reset port only in a capture cycle that pulses that port's own clock alone, so capture times its recovery and removal"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -61,7 +61,7 @@ reason = "Gray pointers and the flush handshake's levels, each bit through a two
 [[crossing]]
 scheme = "qualified"
 from = ["u_remap_crossing.g_entry*"]
-reason = "FIFO words, loaded into the read side's output register only after the synchronized write pointer shows them"
+reason = "FIFO words, loaded into the read side's output register only after the synchronized write pointer shows them; a word written at or after the fall of rst_fabric_n, which can be partly cleared, is never loaded, since the read side halts at the first clk_sample edge after the fall"
 
 # DRC runs the kit's main rules. Its extra rules are left out, as at a
 # release of a block over 10,000 cells: on this die each of their six decks
