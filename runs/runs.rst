@@ -496,3 +496,13 @@ release_1_3); no configuration reads them now.
      - 0
      - 0
      - 937,695
+
+   * - crossing_skew
+     - 90ba6d8 harness
+     - RTL: remap FIFO crossing at a skewed fabric reset, 378 runs each on release 1.4's RTL (fails, 24 runs take a word never sent) and 29b63d2's (passes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
