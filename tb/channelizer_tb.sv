@@ -644,6 +644,22 @@ module channelizer_tb;
     end
   endtask
 
+  // Fabric reset falls off the fabric grid
+  // A case can let rst_fabric_n fall a given time after the clk_fabric rising
+  // edge that ends its cycle, so that the fall sweeps the crossing's sample
+  // edges. The bus is judged as in reset only from the fall on. The rise
+  // stays on the falling edge. The delay waits in a process of its own,
+  // because Verilator 5.032 drops the fraction of a real delay inside a
+  // forked task.
+  real  fabric_fall_delay;
+  event fabric_fall_due;
+
+  always @(fabric_fall_due) begin
+    #(fabric_fall_delay);
+    rst_fabric_n <= 1'b0;
+    in_fabric_reset = 1;
+  end
+
   always @(negedge clk_fabric) begin
     if (loaded && !done) begin
       if (fabric_cycle >= 1) begin
@@ -669,6 +685,10 @@ module channelizer_tb;
         if (entries[next_entry][175:172] == 4'd2) begin
           rst_fabric_n <= 1'b0;
           in_fabric_reset = 1;
+          release_cycle = fabric_cycle + int'(entries[next_entry][31:0]);
+        end else if (entries[next_entry][175:172] == 4'd3) begin
+          fabric_fall_delay = FABRIC_HALF_NS + real'(entries[next_entry][63:32]) / 1000.0;
+          -> fabric_fall_due;
           release_cycle = fabric_cycle + int'(entries[next_entry][31:0]);
         end else begin
           driven[0] = entries[next_entry][135:0];
