@@ -271,6 +271,13 @@ class Epoch:
                 writes.append((bin_index, slot, delay))
             self.state.end_frame(writes)
 
+        # Boundaries that still pass after a slip's last input frame apply
+        # their batches to the map that the next epoch keeps
+        for frame in sorted(self.batches):
+            if frame > self.last_frame:
+                self.starts[frame] = self.state.apply_batch(frame, self.batches[frame], self.notes)
+                self.state.end_frame([])
+
     def output_frame(self, frame):
         values = []
         for slot in range(SLOTS):
