@@ -175,6 +175,7 @@ class Run:
         self.initial_fabric_reset = 6
         self.expect_same = []
         self.alignment = None
+        self.exact = False
 
     # Sample stream
 
@@ -292,8 +293,20 @@ class Run:
         before = low - self.boundary(epoch, frame - 1) if frame > 0 else 1e9
         return frame + 1, min(after, before) / SAMPLE_PERIOD_NS
 
-    def fabric_reset(self, cycle, length):
-        self.fabric_resets.append((cycle, length))
+    def fabric_reset(self, cycle, length, offset_ps=None):
+        """offset_ps: the fall comes this long after the rising edge that ends `cycle`, not at its falling edge."""
+        self.fabric_resets.append((cycle, length, offset_ps))
+
+    def fabric_fall_at(self, time_ns, low_periods):
+        """A fabric reset falling at time_ns and rising at the falling edge nearest `low_periods` periods later."""
+        cycle = int((time_ns - FABRIC_FIRST_EDGE_NS) // FABRIC_PERIOD_NS) - 1
+        offset_ps = int(round((time_ns - fabric_edge(cycle + 1)) * 1000))
+        low_ns = max((low_periods - 0.5) * FABRIC_PERIOD_NS, FABRIC_PERIOD_NS)
+        length = 1
+        while fabric_drive(cycle + length) < time_ns + low_ns:
+            length += 1
+        self.fabric_reset(cycle, length, offset_ps)
+        return fabric_edge(cycle + 1) + offset_ps / 1000
 
 
 # Schedule
@@ -314,9 +327,15 @@ def sample_reset_windows(run):
 
 def fabric_reset_windows(run):
     windows = [(0.0, fabric_edge(run.initial_fabric_reset + RESET_RELEASE_EDGES))]
-    for cycle, length in run.fabric_resets:
-        windows.append((fabric_drive(cycle), fabric_edge(cycle + length + RESET_RELEASE_EDGES)))
+    for cycle, length, offset_ps in run.fabric_resets:
+        windows.append((fall_time(cycle, offset_ps), fabric_edge(cycle + length + RESET_RELEASE_EDGES)))
     return windows
+
+
+def fall_time(cycle, offset_ps):
+    if offset_ps is None:
+        return fabric_drive(cycle)
+    return fabric_edge(cycle + 1) + offset_ps / 1000
 
 
 def epoch_at(run, time_ns):
@@ -481,10 +500,188 @@ def schedule(run, accept_either, skip=()):
     return outcomes, batches
 
 
+# Exact loader timing
+# Runs marked exact place remaps against single clock edges. With the bench's
+# clocks both starting low, a word written into the FIFO at edge W shows in
+# the crossing's output register at the third clk_sample edge after W. The
+# loader decides a pop in a cycle of phase 0 to 24 once it is idle, pops in
+# the next cycle and takes the word at the edge that ends the pop cycle. Its
+# next decision comes six cycles after that edge, so pops are eight cycles
+# apart. A remap popped in switch frame n applies at the boundary of input
+# frame n + 2.
+
+def sample_edges_after(time_ns, count):
+    first = int((time_ns - SAMPLE_PERIOD_NS / 2) // SAMPLE_PERIOD_NS) + 1
+    while sample_edge(first) <= time_ns:
+        first += 1
+    return sample_edge(first + count - 1)
+
+
+def edge_distance(time_ns):
+    return min(time_ns - sample_edges_after(time_ns - SAMPLE_PERIOD_NS, 1), sample_edges_after(time_ns, 1) - time_ns)
+
+
+def frame_starts(run):
+    """Start of phase 0 of every switch frame as (time, epoch, frame), in time order.
+
+    The frames of an epoch that ends in a slip go on until the restart, the
+    first boundary of the next epoch.
+    """
+    starts = []
+    epochs = run.alignment.epochs
+    for index, epoch in enumerate(epochs):
+        if epoch["reason"] == "slip":
+            limit = run.boundary(index + 1, 0)
+        elif epoch["reason"] == "end":
+            limit = sample_drive(epoch["end_line"])
+        else:
+            raise CaseError(f"{run.name}: exact timing does not follow a sample reset")
+        frame = 0
+        while run.boundary(index, frame) < limit:
+            starts.append((run.boundary(index, frame) - SAMPLE_PERIOD_NS, index, frame))
+            frame += 1
+    return sorted(starts)
+
+
+def frame_of(starts, time_ns):
+    """Epoch, frame and phase of the clk_sample cycle that starts at time_ns."""
+    found = None
+    for start, epoch, frame in starts:
+        if start <= time_ns + 1e-6:
+            found = (epoch, frame, int(round((time_ns - start) / SAMPLE_PERIOD_NS)))
+    return found
+
+
+def next_frame_start(starts, time_ns):
+    return next(start for start, _, _ in starts if start > time_ns + 1e-6)
+
+
+def pop_cycle(starts, visible, last_take):
+    """Start of the pop cycle of a word that shows at edge `visible`, and its epoch, frame and phase."""
+    period = SAMPLE_PERIOD_NS
+    decision = visible if last_take is None else max(visible, last_take + 6 * period)
+    place = frame_of(starts, decision)
+    if place is None or place[2] > 24:
+        decision = next_frame_start(starts, decision)
+    return decision + period, frame_of(starts, decision + period)
+
+
+def carry_over_slips(run, batches):
+    """Moves batches due after a restart into the epoch that the restart begins.
+
+    The restart takes the place of the first old boundary at or after it. A
+    batch due there applies at the restart when its scan has ended, and one
+    frame later when the slip cuts the scan short. Later batches follow one
+    per frame.
+    """
+    period = SAMPLE_PERIOD_NS
+    epochs = run.alignment.epochs
+    for epoch in range(len(epochs) - 1):
+        if epochs[epoch]["reason"] != "slip" or epoch not in batches:
+            continue
+        restart = run.boundary(epoch + 1, 0)
+        replaced = 0
+        while run.boundary(epoch, replaced) < restart - 1e-6:
+            replaced += 1
+        late = sorted(frame for frame in batches[epoch] if frame >= replaced)
+        if not late:
+            continue
+        # No documented constant says when a scan ends, so a restart between
+        # the flip of a batch and the last cycles of its frame is left out
+        shift = 0
+        if late[0] == replaced:
+            scanned = (restart - run.boundary(epoch, replaced - 1)) / period
+            if 1.5 < scanned < 26:
+                raise CaseError(f"{run.name}: the restart of epoch {epoch + 1} comes while a batch is scanned")
+            shift = 1 if scanned <= 1.5 else 0
+        for frame in late:
+            packets = batches[epoch].pop(frame)
+            batches.setdefault(epoch + 1, {}).setdefault(frame - replaced + shift, []).extend(packets)
+
+
+def exact_schedule(run):
+    period = SAMPLE_PERIOD_NS
+    starts = frame_starts(run)
+    fabric_resets = fabric_reset_windows(run)
+    outcomes = {}
+    batches = {}
+    leaves = []
+    last_take = None
+
+    def error(entry, text):
+        raise CaseError(f"{run.name}: remap in fabric cycle {entry['cycle']} ({entry['note']}) {text}")
+
+    for entry in sorted(run.bus, key=lambda item: item["cycle"]):
+        word = entry["word"]
+        key = id(entry)
+        if not model.is_remap_for(word, run.beam):
+            outcomes[key] = ("ignored", NO_EVENT)
+            continue
+        capture = fabric_edge(entry["cycle"] + 1)
+        write = capture + FABRIC_PERIOD_NS
+
+        # A fall before the write clears the word in stage one
+        if any(fall < write and end >= capture for fall, end in fabric_resets):
+            outcomes[key] = ("lost in a fabric reset", NO_EVENT)
+            continue
+        if any(end < capture < end + FLUSH_NS for _, end in fabric_resets):
+            error(entry, "falls where the flush may not have finished")
+        if model.remap_delay(word) == 15:
+            outcomes[key] = ("rejected, delay 15", MUST_DROP)
+            continue
+
+        # The write side sees a pop two or three fabric edges after it
+        fewest = sum(leave > write - FABRIC_PERIOD_NS for leave in leaves)
+        most = sum(leave > write - 4 * FABRIC_PERIOD_NS for leave in leaves)
+        if fewest >= FIFO_DEPTH:
+            outcomes[key] = ("dropped, FIFO full", MUST_DROP)
+            continue
+        if most >= FIFO_DEPTH:
+            error(entry, "may find the FIFO full")
+        if edge_distance(write) < 0.01:
+            error(entry, "is written on a clk_sample edge")
+
+        # The first fall after the write loses the word unless its pop cycle has begun
+        visible = sample_edges_after(write, 3)
+        pop, place = pop_cycle(starts, visible, last_take)
+        falls = [fall for fall, _ in fabric_resets if write < fall < pop + period + 1.0]
+        note = ""
+        if falls:
+            fall = min(falls)
+            if abs(fall - pop) < 0.49 or abs(fall - pop - period) < 0.99:
+                error(entry, f"meets a fabric reset {fall - pop:.2f} ns from its pop cycle")
+            if fall < pop:
+                outcomes[key] = (f"lost, fabric reset {fall - write:.2f} ns after its write and "
+                                 f"{pop - fall:.2f} ns before its pop cycle", NO_EVENT)
+                leaves.append(fall)
+                continue
+            note = f", fabric reset {fall - write:.2f} ns after its write and {fall - pop:.2f} ns into its pop cycle"
+
+        epoch, frame, phase = place
+        if not 1 <= phase <= 25:
+            error(entry, f"is popped in phase {phase}")
+        take = pop + period
+        for start, _, frame_number in starts[1:]:
+            if frame_number == 0 and take - 2 * period < start < take + 8 * period:
+                error(entry, "is expanded across a restart")
+        last_take = take
+        leaves.append(take)
+        entry["applied"] = (epoch, frame + 2, phase)
+        outcomes[key] = (f"popped in phase {phase} of switch frame {frame} of epoch {epoch}{note}, "
+                         f"due at input frame {frame + 2}", NO_EVENT)
+        batches.setdefault(epoch, {}).setdefault(frame + 2, []).append(model.Remap(word))
+
+    carry_over_slips(run, batches)
+    run.may_drops = (0, 0)
+    return outcomes, batches
+
 # Expected frames
 
 def expected(run, accept_either, stats, skip=()):
-    outcomes, batches = schedule(run, accept_either, skip)
+    if run.exact:
+        outcomes, batches = exact_schedule(run)
+    else:
+        outcomes, batches = schedule(run, accept_either, skip)
     frames = []
     bases = []
     notes = []
@@ -501,7 +698,8 @@ def expected(run, accept_either, stats, skip=()):
         for packets in epoch_batches.values():
             delays.update(packet.delay for packet in packets)
         result = model.Epoch(epoch["samples"], epoch_batches, state, stats)
-        if epoch["reason"] == "slip" and any(frame > result.last_frame - 4 for frame in epoch_batches):
+        if epoch["reason"] == "slip" and not run.exact and \
+                any(frame > result.last_frame - 4 for frame in epoch_batches):
             raise CaseError(f"{run.name}: a batch applies just before the slip ending epoch {index}")
         notes.extend(result.notes)
         bases.append(len(frames))
@@ -573,10 +771,13 @@ def write_run(run, directory):
     either_index = 0xFFFFFFFF
     bus_lines = []
     items = [(entry["cycle"], 1, entry) for entry in run.bus]
-    items += [(cycle, 0, length) for cycle, length in run.fabric_resets]
+    items += [(cycle, 0, (length, offset_ps)) for cycle, length, offset_ps in run.fabric_resets]
     for cycle, kind, payload in sorted(items, key=lambda item: (item[0], item[1])):
+        if kind == 0 and payload[1] is None:
+            bus_lines.append((2 << 172) | (cycle << 136) | payload[0])
+            continue
         if kind == 0:
-            bus_lines.append((2 << 172) | (cycle << 136) | payload)
+            bus_lines.append((3 << 172) | (cycle << 136) | (payload[1] << 32) | payload[0])
             continue
         code = outcomes[id(payload)][1]
         if payload["either"]:
@@ -625,7 +826,7 @@ def write_run(run, directory):
         "frames": len(frames),
         "remaps": sum(model.is_remap_for(entry["word"], run.beam) for entry in run.bus),
         "applied": len(applied),
-        "margin": min(applied) if applied else None,
+        "margin": min(applied) if applied and not run.exact else None,
         "stats": stats,
         "figures": ["bus_cycles"] + (["cycles_per_frame"] if no_reset else [])
                    + (["latency_cycles"] if no_reset and zero_delays else []),
