@@ -1220,8 +1220,95 @@ def slip(attempt):
     return run
 
 
+# Falls of rst_fabric_n after the write of a remap that disables one bin, in
+# ns after the write edge. Falls from the start of the loader's pop cycle on
+# are placed against that cycle instead.
+FABRIC_FALLS = (0.2, 1.0, 2.5, 4.0, 6.0, 8.0, 10.7, 12.5, 14.0, 16.0, 18.0, 20.0, 22.0, 24.0)
+POP_CYCLE_FALLS = (1.0, 3.7, SAMPLE_PERIOD_NS - 1.0)
+
+
+def exact_pop(run, cycle):
+    """Write edge of a remap in fabric cycle `cycle`, and the start and place of its pop cycle in an idle loader."""
+    write = fabric_edge(cycle + 2)
+    pop, place = pop_cycle(frame_starts(run), sample_edges_after(write, 3), None)
+    return write, pop, place
+
+
+def remap_in_phase(run, epoch, frame, phase):
+    """Fabric cycle of a remap whose pop cycle comes in `phase` of switch frame `frame`, or just after."""
+    start = run.boundary(epoch, frame) - SAMPLE_PERIOD_NS
+    cycle = first_fabric_cycle_after(start + (phase - 4) * SAMPLE_PERIOD_NS) - 2
+    while True:
+        write, pop, place = exact_pop(run, cycle)
+        if place[1] == frame and place[2] >= phase and edge_distance(write) >= 1.0:
+            return cycle
+        cycle += 1
+
+
+def disable(run, bin_index):
+    return model.remap_word(bin_index, 0, [fragment(1, 0, drop=1)], run.beam)
+
+
+def fabric_fall(attempt):
+    run = Run("fabric_fall", 5, 131, "fabric reset alone after a remap enters the FIFO, falls swept up to and into "
+              "the loader's pop cycle, eight remaps queued")
+    run.exact = True
+    run.source = CarrierSource(19)
+    begin(run)
+    run.samples(16 * 96)
+    run.align()
+    low_periods = (1, 2, 3)
+    tests = 0
+
+    # Falls before the pop cycle lose the remap, and the bin stays in its slot
+    frame = 18
+    falls = []
+    for index, offset in enumerate(FABRIC_FALLS):
+        cycle = remap_in_phase(run, 0, frame, 6)
+        write, pop, _ = exact_pop(run, cycle)
+        if write + offset > pop - 1.0:
+            break
+        falls.append((cycle, write + offset, index))
+        frame += 2
+    cycle = remap_in_phase(run, 0, frame, 6)
+    write, pop, _ = exact_pop(run, cycle)
+    falls.append((cycle, pop - 1.0, len(falls)))
+    frame += 2
+
+    # Falls inside the pop cycle still take the remap
+    for index, offset in enumerate(POP_CYCLE_FALLS):
+        cycle = remap_in_phase(run, 0, frame, 6)
+        write, pop, _ = exact_pop(run, cycle)
+        falls.append((cycle, pop + offset, 20 + index))
+        frame += 2
+
+    for cycle, fall, bin_index in falls:
+        run.word(cycle, disable(run, bin_index), f"bin {bin_index} off, test {tests}")
+        run.fabric_fall_at(fall, low_periods[tests % 3])
+        tests += 1
+
+    # Eight remaps wait behind a remap popped in phase 18 or 19, which keeps
+    # the loader from the next pop until phase 1 of the next switch frame.
+    # Each head of the queue has a bin of its own.
+    queued = (18, 19, 23, 27, 28, 29, 30)
+    for index, place in enumerate(("write", "middle", "pop")):
+        cycle = remap_in_phase(run, 0, frame, 18)
+        run.word(cycle, disable(run, 24 + index), f"bin {24 + index} off ahead of the queue, test {tests}")
+        write, pop, _ = exact_pop(run, cycle)
+        first = first_fabric_cycle_after(pop + SAMPLE_PERIOD_NS) - 2
+        for offset, bin_index in enumerate((15 + index,) + queued):
+            run.word(first + offset, disable(run, bin_index), f"bin {bin_index} off, queued {offset}, test {tests}")
+        last_write = fabric_edge(first + 9)
+        head_pop = run.boundary(0, frame + 1)
+        fall = {"write": last_write + 0.2, "middle": (last_write + head_pop) / 2, "pop": head_pop - 1.0}[place]
+        run.fabric_fall_at(fall, low_periods[tests % 3])
+        tests += 1
+        frame += 3
+    return run
+
+
 BUILDERS = [workload, split_rebuild, delays, common_start, burst, collision, fullscale, reset_sample,
-            reset_parity, reset_fabric, slip, reset_flush]
+            reset_parity, reset_fabric, slip, reset_flush, fabric_fall]
 
 # A placement that the timing constants cannot settle is retried with the next attempt.
 RETRY = ("leave open", "from a switch boundary", "popped while", "as a sample reset", "may find the FIFO")
@@ -1243,7 +1330,7 @@ Each hex file starts with a comment line and then holds one value per line.
 |---|---|
 | setup.hex | sample cycles, bus entries, beam_id, epochs, latency flag, throughput flag, entry of the word that may be dropped in a flush (all ones for none), initial fabric reset cycles, slips, expected slot samples, fewest and most drops among the words that may be dropped |
 | samples.hex | one sample cycle: how late rst_sample_n falls (sixteenths of a period after the clk_sample falling edge), rst_sample_n, in_valid, in_frame, a zero bit, in_i, in_q |
-| bus.hex | kind (1 bus word, 2 fabric reset), expected drop event (0 none, 1 must, 2 may, 3 decides the branch, 4 at a sample reset), fabric cycle, word or reset length |
+| bus.hex | kind (1 bus word, 2 fabric reset falling at the clk_fabric falling edge, 3 fabric reset falling later), expected drop event (0 none, 1 must, 2 may, 3 decides the branch, 4 at a sample reset), fabric cycle, word or reset length, and for kind 3 in bits 63 to 32 the time from the clk_fabric rising edge that ends the cycle to the fall of rst_fabric_n in picoseconds |
 | epochs.hex | aligning strobe cycle, end cycle, index of its first frame in frames.hex, frames from frame 16 on |
 | frames.hex | one slot sample (I, Q) of every valid frame, epoch after epoch |
 | frames_dropped.hex | the same with the flagged word dropped |
@@ -1271,6 +1358,18 @@ a start value of clk_sample can move the rise a period earlier and leave a
 word at the second edge outside the window that the testbench judges. Two
 more remaps wait in the FIFO at six of these falls, and each epoch after one
 gets a remap right after the flush, which must be applied.
+
+fabric_fall places its remaps against single clock edges of the bench's own
+clock grids. A word written into the FIFO at a clk_fabric edge shows in the
+crossing's output register at the third clk_sample edge after it, and an idle
+loader pops it in the cycle after that. Each test remap disables one bin.
+rst_fabric_n falls between 0.2 ns after the write and 1 ns before the loader's
+pop cycle, where the remap is lost and the bin stays in its slot, and 1.0, 3.7
+and 6.35 ns into the pop cycle, where the remap is still taken and applied. At
+three more falls eight remaps wait in the FIFO behind one popped in phase 18
+or 19, and all eight are lost. These falls come 0.2 ns after the last write,
+midway, and 1 ns before the pop cycle of the head. rst_fabric_n stays low for
+one to three fabric periods.
 """
 
 

@@ -18,6 +18,7 @@ run of the testbench (`+test=NAME`) reads the directory of its name.
 | reset_fabric | fabric reset alone in mid-traffic, accesses in the first cycle after it | 2698 | 68 | bus_cycles |
 | slip | realignment on a misplaced strobe, hunts after a missing sample and strobe | 3818 | 50 | bus_cycles, cycles_per_frame, latency_cycles |
 | reset_flush | a reset of either domain at each step of the flush handshake | 20442 | 79 | bus_cycles |
+| fabric_fall | fabric reset alone after a remap enters the FIFO, falls swept up to and into the loader's pop cycle, eight remaps queued | 3082 | 80 | bus_cycles |
 
 Each hex file starts with a comment line and then holds one value per line.
 
@@ -25,7 +26,7 @@ Each hex file starts with a comment line and then holds one value per line.
 |---|---|
 | setup.hex | sample cycles, bus entries, beam_id, epochs, latency flag, throughput flag, entry of the word that may be dropped in a flush (all ones for none), initial fabric reset cycles, slips, expected slot samples, fewest and most drops among the words that may be dropped |
 | samples.hex | one sample cycle: how late rst_sample_n falls (sixteenths of a period after the clk_sample falling edge), rst_sample_n, in_valid, in_frame, a zero bit, in_i, in_q |
-| bus.hex | kind (1 bus word, 2 fabric reset), expected drop event (0 none, 1 must, 2 may, 3 decides the branch, 4 at a sample reset), fabric cycle, word or reset length |
+| bus.hex | kind (1 bus word, 2 fabric reset falling at the clk_fabric falling edge, 3 fabric reset falling later), expected drop event (0 none, 1 must, 2 may, 3 decides the branch, 4 at a sample reset), fabric cycle, word or reset length, and for kind 3 in bits 63 to 32 the time from the clk_fabric rising edge that ends the cycle to the fall of rst_fabric_n in picoseconds |
 | epochs.hex | aligning strobe cycle, end cycle, index of its first frame in frames.hex, frames from frame 16 on |
 | frames.hex | one slot sample (I, Q) of every valid frame, epoch after epoch |
 | frames_dropped.hex | the same with the flagged word dropped |
@@ -53,3 +54,15 @@ a start value of clk_sample can move the rise a period earlier and leave a
 word at the second edge outside the window that the testbench judges. Two
 more remaps wait in the FIFO at six of these falls, and each epoch after one
 gets a remap right after the flush, which must be applied.
+
+fabric_fall places its remaps against single clock edges of the bench's own
+clock grids. A word written into the FIFO at a clk_fabric edge shows in the
+crossing's output register at the third clk_sample edge after it, and an idle
+loader pops it in the cycle after that. Each test remap disables one bin.
+rst_fabric_n falls between 0.2 ns after the write and 1 ns before the loader's
+pop cycle, where the remap is lost and the bin stays in its slot, and 1.0, 3.7
+and 6.35 ns into the pop cycle, where the remap is still taken and applied. At
+three more falls eight remaps wait in the FIFO behind one popped in phase 18
+or 19, and all eight are lost. These falls come 0.2 ns after the last write,
+midway, and 1 ns before the pop cycle of the head. rst_fabric_n stays low for
+one to three fabric periods.
