@@ -1307,8 +1307,54 @@ def fabric_fall(attempt):
     return run
 
 
+# Stray strobes of slip_batch: bins and slots of the queued remaps, and the
+# strobe's sample cycle counted from the one that holds the clk_sample edge
+# at which the loader's pop of the first remap begins. Strobes in that cycle
+# are on the other parity, and their restart comes one cycle after the
+# boundary that applies the first remap.
+SLIP_STROBES = (
+    (((12, 28), (13, 29)), 0),
+    (((10, 26), (9, 25)), -1),
+    (((8, 24), (7, 23), (6, 22)), 0),
+    (((5, 21), (4, 20)), 0),
+)
+
+
+def slip_batch(attempt):
+    run = Run("slip_batch", 3, 141, "realignments on a stray strobe while remaps wait in the FIFO and the loader")
+    run.exact = True
+    run.source = CarrierSource(20)
+    begin(run)
+    run.samples(16 * 30)
+    run.align()
+    run.word(remap_in_phase(run, 0, 17, 6), model.remap_word(0, 0, [fragment(16, 0), fragment(16, 0, drop=1)], run.beam),
+             "bins 0-15 to slots 0-15, bins 16-31 dropped")
+
+    # Each strobe is the first sample of a new alignment on the other cycle parity
+    for epoch, (moves, shift) in enumerate(SLIP_STROBES):
+        fits = []
+        for frame in (21, 22, 23):
+            around = remap_in_phase(run, epoch, frame, 20)
+            fits = [cycle for cycle in range(around - 4, around + 8) if exact_pop(run, cycle)[2] == (epoch, frame, 22)]
+            if fits:
+                break
+        if not fits:
+            raise CaseError(f"{run.name}: no remap of epoch {epoch} is popped in phase 22")
+        first = max(fits, key=lambda cycle: edge_distance(fabric_edge(cycle + 2)))
+        _, pop, _ = exact_pop(run, first)
+        for index, (bin_index, slot) in enumerate(moves):
+            run.word(first + index, model.remap_word(bin_index, 0, [fragment(1, slot)], run.beam),
+                     f"bin {bin_index} to slot {slot}, epoch {epoch}")
+        strobe = int(round(pop / SAMPLE_PERIOD_NS - 0.5)) - 1 + shift
+        run.lines = run.lines[:strobe]
+        run.misplaced_strobe()
+        run.samples(16 * 30)
+        run.align()
+    return run
+
+
 BUILDERS = [workload, split_rebuild, delays, common_start, burst, collision, fullscale, reset_sample,
-            reset_parity, reset_fabric, slip, reset_flush, fabric_fall]
+            reset_parity, reset_fabric, slip, reset_flush, fabric_fall, slip_batch]
 
 # A placement that the timing constants cannot settle is retried with the next attempt.
 RETRY = ("leave open", "from a switch boundary", "popped while", "as a sample reset", "may find the FIFO")
@@ -1359,17 +1405,27 @@ word at the second edge outside the window that the testbench judges. Two
 more remaps wait in the FIFO at six of these falls, and each epoch after one
 gets a remap right after the flush, which must be applied.
 
-fabric_fall places its remaps against single clock edges of the bench's own
-clock grids. A word written into the FIFO at a clk_fabric edge shows in the
-crossing's output register at the third clk_sample edge after it, and an idle
-loader pops it in the cycle after that. Each test remap disables one bin.
-rst_fabric_n falls between 0.2 ns after the write and 1 ns before the loader's
-pop cycle, where the remap is lost and the bin stays in its slot, and 1.0, 3.7
-and 6.35 ns into the pop cycle, where the remap is still taken and applied. At
-three more falls eight remaps wait in the FIFO behind one popped in phase 18
-or 19, and all eight are lost. These falls come 0.2 ns after the last write,
-midway, and 1 ns before the pop cycle of the head. rst_fabric_n stays low for
-one to three fabric periods.
+fabric_fall and slip_batch place their remaps against single clock edges of
+the bench's own clock grids. A word written into the FIFO at a clk_fabric edge
+shows in the crossing's output register at the third clk_sample edge after it,
+and an idle loader pops it in the cycle after that. In fabric_fall each test
+remap disables one bin. rst_fabric_n falls between 0.2 ns after the write and
+1 ns before the loader's pop cycle, where the remap is lost and the bin stays
+in its slot, and 1.0, 3.7 and 6.35 ns into the pop cycle, where the remap is
+still taken and applied. At three more falls eight remaps wait in the FIFO
+behind one popped in phase 18 or 19, and all eight are lost. These falls come
+0.2 ns after the last write, midway, and 1 ns before the pop cycle of the
+head. rst_fabric_n stays low for one to three fabric periods.
+
+slip_batch realigns the block four times with a strobe where none is due. Each
+time, two or three remaps come in consecutive fabric cycles so that the loader
+pops the first in phase 22 of a switch frame and the next ones in the
+following frame. In three of the slips the strobe is on the other cycle
+parity, in the sample cycle that holds the clk_sample edge at which the pop of
+the first remap begins, so the restart comes one cycle after a regular
+boundary. In the other one the strobe is one cycle earlier, on the regular
+parity, and the restart falls on that boundary. Every remap must be applied
+without evt_config_drop.
 """
 
 

@@ -19,6 +19,7 @@ run of the testbench (`+test=NAME`) reads the directory of its name.
 | slip | realignment on a misplaced strobe, hunts after a missing sample and strobe | 3818 | 50 | bus_cycles, cycles_per_frame, latency_cycles |
 | reset_flush | a reset of either domain at each step of the flush handshake | 20442 | 79 | bus_cycles |
 | fabric_fall | fabric reset alone after a remap enters the FIFO, falls swept up to and into the loader's pop cycle, eight remaps queued | 3082 | 80 | bus_cycles |
+| slip_batch | realignments on a stray strobe while remaps wait in the FIFO and the loader | 3949 | 43 | bus_cycles, cycles_per_frame, latency_cycles |
 
 Each hex file starts with a comment line and then holds one value per line.
 
@@ -55,14 +56,24 @@ word at the second edge outside the window that the testbench judges. Two
 more remaps wait in the FIFO at six of these falls, and each epoch after one
 gets a remap right after the flush, which must be applied.
 
-fabric_fall places its remaps against single clock edges of the bench's own
-clock grids. A word written into the FIFO at a clk_fabric edge shows in the
-crossing's output register at the third clk_sample edge after it, and an idle
-loader pops it in the cycle after that. Each test remap disables one bin.
-rst_fabric_n falls between 0.2 ns after the write and 1 ns before the loader's
-pop cycle, where the remap is lost and the bin stays in its slot, and 1.0, 3.7
-and 6.35 ns into the pop cycle, where the remap is still taken and applied. At
-three more falls eight remaps wait in the FIFO behind one popped in phase 18
-or 19, and all eight are lost. These falls come 0.2 ns after the last write,
-midway, and 1 ns before the pop cycle of the head. rst_fabric_n stays low for
-one to three fabric periods.
+fabric_fall and slip_batch place their remaps against single clock edges of
+the bench's own clock grids. A word written into the FIFO at a clk_fabric edge
+shows in the crossing's output register at the third clk_sample edge after it,
+and an idle loader pops it in the cycle after that. In fabric_fall each test
+remap disables one bin. rst_fabric_n falls between 0.2 ns after the write and
+1 ns before the loader's pop cycle, where the remap is lost and the bin stays
+in its slot, and 1.0, 3.7 and 6.35 ns into the pop cycle, where the remap is
+still taken and applied. At three more falls eight remaps wait in the FIFO
+behind one popped in phase 18 or 19, and all eight are lost. These falls come
+0.2 ns after the last write, midway, and 1 ns before the pop cycle of the
+head. rst_fabric_n stays low for one to three fabric periods.
+
+slip_batch realigns the block four times with a strobe where none is due. Each
+time, two or three remaps come in consecutive fabric cycles so that the loader
+pops the first in phase 22 of a switch frame and the next ones in the
+following frame. In three of the slips the strobe is on the other cycle
+parity, in the sample cycle that holds the clk_sample edge at which the pop of
+the first remap begins, so the restart comes one cycle after a regular
+boundary. In the other one the strobe is one cycle earlier, on the regular
+parity, and the restart falls on that boundary. Every remap must be applied
+without evt_config_drop.
