@@ -1370,6 +1370,10 @@ run of the testbench (`+test=NAME`) reads the directory of its name.
 |---|---|---|---|---|
 {rows}
 
+Sign-off runs the first twelve, which design.json lists. fabric_fall and
+slip_batch run from tests/run_cases.sh, which builds the bench with Verilator
+into $OUT (build/cases by default).
+
 Each hex file starts with a comment line and then holds one value per line.
 
 | File | Line |

@@ -21,6 +21,10 @@ run of the testbench (`+test=NAME`) reads the directory of its name.
 | fabric_fall | fabric reset alone after a remap enters the FIFO, falls swept up to and into the loader's pop cycle, eight remaps queued | 3082 | 80 | bus_cycles |
 | slip_batch | realignments on a stray strobe while remaps wait in the FIFO and the loader | 3949 | 43 | bus_cycles, cycles_per_frame, latency_cycles |
 
+Sign-off runs the first twelve, which design.json lists. fabric_fall and
+slip_batch run from tests/run_cases.sh, which builds the bench with Verilator
+into $OUT (build/cases by default).
+
 Each hex file starts with a comment line and then holds one value per line.
 
 | File | Line |
