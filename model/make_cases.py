@@ -301,6 +301,8 @@ class Run:
         """A fabric reset falling at time_ns and rising at the falling edge nearest `low_periods` periods later."""
         cycle = int((time_ns - FABRIC_FIRST_EDGE_NS) // FABRIC_PERIOD_NS) - 1
         offset_ps = int(round((time_ns - fabric_edge(cycle + 1)) * 1000))
+        if min(offset_ps % 5000, -offset_ps % 5000) < 100:
+            raise CaseError(f"{self.name}: a fabric reset falls on a clk_fabric edge at {time_ns:.3f} ns")
         low_ns = max((low_periods - 0.5) * FABRIC_PERIOD_NS, FABRIC_PERIOD_NS)
         length = 1
         while fabric_drive(cycle + length) < time_ns + low_ns:
@@ -1223,7 +1225,7 @@ def slip(attempt):
 # Falls of rst_fabric_n after the write of a remap that disables one bin, in
 # ns after the write edge. Falls from the start of the loader's pop cycle on
 # are placed against that cycle instead.
-FABRIC_FALLS = (0.2, 1.0, 2.5, 4.0, 6.0, 8.0, 10.7, 12.5, 14.0, 16.0, 18.0, 20.0, 22.0, 24.0)
+FABRIC_FALLS = (0.2, 1.0, 2.5, 4.0, 6.0, 8.0, 10.7, 12.5, 14.0, 16.0, 18.0, 19.5, 22.0, 24.0)
 POP_CYCLE_FALLS = (1.0, 3.7, SAMPLE_PERIOD_NS - 1.0)
 
 
@@ -1330,7 +1332,7 @@ def slip_batch(attempt):
     run.word(remap_in_phase(run, 0, 17, 6), model.remap_word(0, 0, [fragment(16, 0), fragment(16, 0, drop=1)], run.beam),
              "bins 0-15 to slots 0-15, bins 16-31 dropped")
 
-    # Each strobe is the first sample of a new alignment on the other cycle parity
+    # Each strobe becomes sample 0 of a new alignment
     for epoch, (moves, shift) in enumerate(SLIP_STROBES):
         fits = []
         for frame in (21, 22, 23):
