@@ -23,7 +23,7 @@ The runs
 --------
 
 We added two runs to the testbench, generated like the others by
-model/make_cases.py from the reference model (see the bench cases' README).
+model/make_cases.py from the reference model (see "Bench cases").
 Both place their remaps against single clock edges of the bench's clocks. A
 probe simulation that looked inside the design showed that a word written into
 the FIFO at a clk_fabric edge W shows in the crossing's output register at the
@@ -42,7 +42,7 @@ periods.
 
    * - Fall
      - Expected
-   * - 0.2, 1.0, 2.5, 4.0, 6.0, 8.0, 10.7, 12.5, 14.0, 16.0, 18.0, 20.0, 22.0
+   * - 0.2, 1.0, 2.5, 4.0, 6.0, 8.0, 10.7, 12.5, 14.0, 16.0, 18.0, 19.5, 22.0
        and 24.0 ns after W, and 1 ns before the pop cycle (25.22 ns after W)
      - remap lost, bin stays in its slot
    * - 1.0, 3.7 and 6.35 ns into the pop cycle (27.61, 30.72 and 33.76 ns
@@ -77,7 +77,7 @@ when the slip cuts its scan short. Only a reset empties the FIFO in both.
 Results
 -------
 
-tests/run_cases.sh at commit 1d1e5e0 builds the bench with Verilator 5.046
+tests/run_cases.sh at commit 6425f8a builds the bench with Verilator 5.046
 (``--binary --timing``, the flags of sign-off) and runs each case with
 ``+verilator+seed+1 +period_ns=7.35``. For release 1.4 we set RTL to a folder
 with the RTL files of 50f9db5. Each run takes well under a second after a

@@ -498,7 +498,7 @@ release_1_3); no configuration reads them now.
      - 937,695
 
    * - cases_fabric_fall_slip
-     - 1d1e5e0
+     - 6425f8a
      - RTL: bench cases fabric_fall and slip_batch (tests/run_cases.sh) on the RTL of 50f9db5 (FAIL, 16 of 18 lost remaps applied and 4 of 9 queued remaps lost at a slip) and of 29b63d2 (PASS), the twelve runs of design.json pass on both
      - n/a
      - n/a
