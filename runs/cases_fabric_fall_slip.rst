@@ -78,10 +78,10 @@ Results
 -------
 
 tests/run_cases.sh at commit 6425f8a builds the bench with Verilator 5.046
-(``--binary --timing``, the flags of sign-off) and runs each case with
-``+verilator+seed+1 +period_ns=7.35``. For release 1.4 we set RTL to a folder
-with the RTL files of 50f9db5. Each run takes well under a second after a
-build of about 30 s. On release 1.4::
+(``--binary --timing``, with the warning and start-value flags of sign-off)
+and runs each case with ``+verilator+seed+1 +period_ns=7.35``. For release 1.4
+we set RTL to a folder with the RTL files of 50f9db5. Each run takes well
+under a second after a build of about 30 s. On release 1.4::
 
     5373.00 ns ERROR cycle 730: epoch 0 frame 20 slot 0: expected I -1616 Q -1269, got I 0 Q 0
     5608.00 ns ERROR cycle 762: epoch 0 frame 21 slot 0: expected I -1319 Q -1486, got I 0 Q 0
