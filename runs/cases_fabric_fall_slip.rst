@@ -9,8 +9,8 @@ read side of remap_crossing stops only when the stop request of the write
 side has crossed into clk_sample, up to about 30 ns after the fall, and the
 loader goes on popping in that time. And a realignment whose restart comes one
 cycle after a regular boundary lost a queued remap without evt_config_drop.
-subchannel_switch applied the batch just applied a second time at the
-restart, because batch_ready falls only on frame_start, and the second
+At the restart, subchannel_switch applied the batch of the regular boundary a
+second time, because batch_ready falls only on frame_start, and the second
 batch_taken cleared the batch that the loader had flipped in meanwhile.
 
 Commit 29b63d2 mends both. A reset_sync of rst_fabric_n in the clk_sample
@@ -48,9 +48,9 @@ periods.
    * - 1.0, 3.7 and 6.35 ns into the pop cycle (27.61, 30.72 and 33.76 ns
        after W)
      - remap taken and applied
-   * - eight remaps queued behind one popped in phase 18 or 19, fall 0.2 ns
-       after the last write, midway (12.26 ns), and 1 ns before the head's pop
-       cycle
+   * - eight remaps queued behind one popped in phase 18 or 19, fall 0.2,
+       12.26 and 19.11 ns after the last write (the last one 1 ns before the
+       head's pop cycle)
      - all eight lost, the remap ahead of them applied
 
 slip_batch first moves bins 0 to 15 to slots 0 to 15 and drops bins 16 to
@@ -66,13 +66,14 @@ In the second slip the strobe comes one cycle earlier, on the regular parity,
 and its restart falls on that boundary. Every remap must be applied, with no
 evt_config_drop.
 
-The reference model had the same gap as the RTL at a slip. Its epochs applied
+The reference model could not follow the slip rule either. Its epochs applied
 only the batches of input frames up to their last one, so a batch whose
 boundary still passed between the stray strobe and the restart never reached
 the kept map. The case generator hid it by stopping on any remap that applies
 across a slip. The model now applies such batches, and the generator carries
 a batch due after the restart into the new epoch, one frame after the restart
-when the slip cuts its scan short. Only a reset empties the FIFO in both.
+when the slip cuts its scan short. In the generator only a reset empties the
+FIFO, as before.
 
 Results
 -------
@@ -112,7 +113,7 @@ lost its second (bin 4). The second slip passed on release 1.4 too.
      - RTL of 50f9db5 (release 1.4)
      - RTL of 29b63d2
    * - fabric_fall
-     - FAIL, 16 of 18 lost remaps applied
+     - FAIL, 16 of the 18 remaps that must be lost applied
      - PASS
    * - slip_batch
      - FAIL, 4 of 9 queued remaps lost, no evt_config_drop
@@ -123,8 +124,8 @@ lost its second (bin 4). The second slip passed on release 1.4 too.
 
 On the RTL of 29b63d2, ``signoff run signoff/channelizer.toml --only
 design,bench`` with the new bench gives ``PASS bench 16 of 16 items passed``
-with every one of the twelve runs at BENCH PASS. The same twelve runs also pass
-on release 1.4 with the new bench. Both new cases keep their verdicts with the
+with every one of the twelve runs at BENCH PASS. With our own build of the
+bench, the same twelve runs also pass on release 1.4. Both new cases keep their verdicts with the
 seeds 2, 3, 7 and 12345 on both RTLs, and pass on the RTL of 29b63d2 with
 Verilator 5.032 as well.
 
