@@ -185,7 +185,7 @@ class MapState:
     def idle(self):
         return not any(self.hold) and not any(self.bin_record) and not any(self.slot_record)
 
-    def apply_batch(self, frame, packets, notes):
+    def apply_batch(self, frame, packets):
         """Copies a batch into the map at the start of input frame `frame`."""
         owner = {}
         for index, packet in enumerate(packets):
@@ -193,21 +193,12 @@ class MapState:
                 owner[bin_index] = index
 
         # Each packet's start counts every bin it covers and every slot it maps a
-        # bin to. Where a later packet of the batch takes over one of its bins, we
-        # still count that bin, and note the packet if leaving it out would move
-        # the start, because the documents do not say.
+        # bin to, also where a later packet of the batch takes over the bin
         starts = []
-        for index, packet in enumerate(packets):
+        for packet in packets:
             record = max([self.bin_record[b] for b in packet.cover] +
                          [self.slot_record[s] for s in packet.target_slots()] + [0])
-            owned = [b for b in packet.cover if owner[b] == index]
-            owned_slots = {packet.cover[b][0] for b in owned if packet.cover[b][1]}
-            only_owned = max([self.bin_record[b] for b in owned] +
-                             [self.slot_record[s] for s in owned_slots] + [0])
-            start = frame + max(packet.delay, record)
-            if owned and frame + max(packet.delay, only_owned) != start:
-                notes.append(("bin_in_two_packets", frame, packet.word))
-            starts.append(start)
+            starts.append(frame + max(packet.delay, record))
 
         for index, packet in enumerate(packets):
             for bin_index, (slot, enabled) in packet.cover.items():
@@ -243,7 +234,6 @@ class Epoch:
         self.batches = batches
         self.state = state
         self.stats = stats if stats is not None else {}
-        self.notes = []
         self.starts = {}
         self.last_frame = len(samples) // HOP - 1
         self.entries = {}
@@ -252,7 +242,7 @@ class Epoch:
     def run(self):
         for frame in range(self.last_frame + 1):
             if frame in self.batches:
-                self.starts[frame] = self.state.apply_batch(frame, self.batches[frame], self.notes)
+                self.starts[frame] = self.state.apply_batch(frame, self.batches[frame])
 
             if frame < FIRST_WRITTEN_FRAME:
                 self.state.end_frame([])
@@ -275,7 +265,7 @@ class Epoch:
         # their batches to the map that the next epoch keeps
         for frame in sorted(self.batches):
             if frame > self.last_frame:
-                self.starts[frame] = self.state.apply_batch(frame, self.batches[frame], self.notes)
+                self.starts[frame] = self.state.apply_batch(frame, self.batches[frame])
                 self.state.end_frame([])
 
     def output_frame(self, frame):

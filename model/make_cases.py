@@ -686,7 +686,6 @@ def expected(run, accept_either, stats, skip=()):
         outcomes, batches = schedule(run, accept_either, skip)
     frames = []
     bases = []
-    notes = []
     delays = set()
     state = model.MapState()
     epochs = run.alignment.epochs
@@ -703,12 +702,9 @@ def expected(run, accept_either, stats, skip=()):
         if epoch["reason"] == "slip" and not run.exact and \
                 any(frame > result.last_frame - 4 for frame in epoch_batches):
             raise CaseError(f"{run.name}: a batch applies just before the slip ending epoch {index}")
-        notes.extend(result.notes)
         bases.append(len(frames))
         frames.extend(result.output_frames())
         state = result.state
-    if notes:
-        raise CaseError(f"{run.name}: cases the documents leave open: {notes}")
     return outcomes, frames, bases, delays
 
 
@@ -1359,7 +1355,7 @@ BUILDERS = [workload, split_rebuild, delays, common_start, burst, collision, ful
             reset_parity, reset_fabric, slip, reset_flush, fabric_fall, slip_batch]
 
 # A placement that the timing constants cannot settle is retried with the next attempt.
-RETRY = ("leave open", "from a switch boundary", "popped while", "as a sample reset", "may find the FIFO")
+RETRY = ("from a switch boundary", "popped while", "as a sample reset", "may find the FIFO")
 
 
 README = """# Bench cases
