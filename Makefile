@@ -30,7 +30,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 SIGNOFF_CONFIG := signoff/channelizer.toml
 
 .PHONY: all synth floorplan scan_replace power_grid clock_gates spares global_place detail_place place
-.PHONY: ci-place check-floorplan check-floorplan-cut images early early-inputs clean-flow FORCE ci mutant-proofs
+.PHONY: ci-place check-floorplan check-floorplan-cut rtl-cases images early early-inputs clean-flow FORCE ci mutant-proofs
 
 all: place
 
@@ -146,17 +146,25 @@ include scripts/checks.mk
 include scripts/views.mk
 
 # CI
-# The testbench with coverage and mutants, the flow through global
+# The testbench with coverage and mutants, the bench cases beyond sign-off's
+# runs and the skewed-reset crossing check, the flow through global
 # placement with its checks, the early sign-off run on the placed database,
 # the four-state reset check on the synthesized netlist and the proofs of
 # the surviving mutants. Each signoff run --only gets its own output folder,
 # since a run empties it.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+	$(MAKE) --no-print-directory rtl-cases
 	$(MAKE) --no-print-directory mutant-proofs
 	$(MAKE) --no-print-directory ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/06_global_place.odb
 	scripts/reset_xcheck.sh $(FLOW)/1_synth.v
+
+# Bench cases beyond sign-off's twelve runs, and the remap crossing at a
+# fabric reset whose arrival is skewed across bus stage one
+rtl-cases:
+	OUT=$(abspath $(BUILD))/cases tests/run_cases.sh
+	OUT=$(abspath $(BUILD))/crossing_skew tests/crossing_skew/run.sh
 
 # Formal proofs that the mutants surviving the testbench are equivalent
 mutant-proofs:

@@ -143,7 +143,7 @@ handoff: $(HANDOFF_VIEWS)
 # before it fails, and the target fails if any does. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv from this run.
 SIGNOFF_OUT := $(BUILD)/signoff/channelizer
-SIGNOFF_CHECKS ?= checks
+SIGNOFF_CHECKS ?= checks rtl-cases
 SIGNOFF_ARGS ?=
 
 signoff: handoff
