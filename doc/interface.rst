@@ -390,8 +390,8 @@ Fabric reset alone
   with its remaps lost. The loader's pops stop at the fall of rst_fabric_n. A
   pop in the clk_sample cycle in which rst_fabric_n falls still takes its
   remap, and from the next cycle on no pop takes one, so every remap still in
-  the FIFO then is lost. A fall less than 1 ns before a clk_sample edge can
-  count for the cycle after that edge. The active map, the data path and any remap that has
+  the FIFO then is lost. A fall less than 2.5 ns before a clk_sample edge at
+  the ports can count for the cycle after that edge. The active map, the data path and any remap that has
   already left the FIFO (even one still being expanded) are not touched, and
   the slot stream goes on. In the first fabric cycle
   after the reset ends, bus_in is taken into stage one. Remaps for this beam
