@@ -30,7 +30,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 SIGNOFF_CONFIG := signoff/channelizer.toml
 
 .PHONY: all synth floorplan scan_replace power_grid clock_gates spares global_place detail_place place
-.PHONY: ci-place check-floorplan check-floorplan-cut rtl-cases images early early-inputs clean-flow FORCE ci mutant-proofs
+.PHONY: ci-place check-floorplan check-floorplan-bad rtl-cases images early early-inputs clean-flow FORCE ci mutant-proofs
 
 all: place
 
@@ -114,10 +114,10 @@ CHECK_DATABASE ?= $(FLOW)/07_detail_place.odb
 check-floorplan: $(CHECK_DATABASE)
 	DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/logs/check_floorplan.log
 
-# The same check on a stitched database whose chain is cut after a
-# synchronizer's first stage: it must fail there
-check-floorplan-cut:
-	tests/chain_end/run.sh $(FLOW)/08_scan_chains.odb
+# The same check on spoilt copies of the stitched and the routed database,
+# which it must fail
+check-floorplan-bad:
+	tests/floorplan_bad/run.sh $(FLOW)/08_scan_chains.odb $(FLOW)/final.odb
 
 # CI: the flow through global placement, failing on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or a loose supply pin.

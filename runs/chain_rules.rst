@@ -1,5 +1,5 @@
-Scan chain rules of the floorplan check
-=======================================
+Chain and layer rules of the floorplan check
+============================================
 
 The floorplan check (``scripts/check_floorplan.tcl``) holds the chains to the
 specification's section "Scan": chains 0 to 5 on clk_sample and 6 and 7 on
@@ -12,15 +12,21 @@ because every scan_in and scan_out passes an I/O buffer, and the check
 printed "not stitched yet". The synchronizer rule looked for names with
 ``stage1``, while the first stages are named ``stage_first``.
 
+Its routing-layer rule had never run on a routed database either, and
+there it stopped with an error, since a dbWire has no getShapes method. It
+now decodes each signal wire's segments.
+
 The walk now passes through buffers and delay cells, and the synchronizer
 rule is the one that scan stitching uses (``scripts/chain_walk.tcl``): a
 ``stage_first`` register that drives the D pin of one register of another
 name, which leaves out the filter's pipeline of that name. ``make checks``
 runs the check on 08_scan_chains.odb and final.odb (``check-targets``), so
-``make signoff`` does too. ``make check-floorplan-cut`` cuts chain 0 after
-``u_remap_crossing.u_sync_stop_request.stage_first`` in a copy of
-08_scan_chains.odb (``tests/chain_end``) and passes only when the check fails
-there and names that register.
+``make signoff`` does too. ``make check-floorplan-bad`` (``tests/floorplan_bad``)
+cuts chain 0 after ``u_remap_crossing.u_sync_stop_request.stage_first`` in a
+copy of 08_scan_chains.odb, and wires the net
+``u_remap_crossing.stop_request_seen`` on TopMetal1 in a copy of final.odb. It
+passes only when the check fails on both and names the register and the
+net.
 
 Runs on the 08_scan_chains.odb of commit 29b63d2 (release 1.5 RTL):
 
@@ -40,6 +46,8 @@ Runs on the 08_scan_chains.odb of commit 29b63d2 (release 1.5 RTL):
        (u_remap_crossing.u_sync_stop_request.stage_first$_DFF_P_)`` and
        ``FAULT: 780 scan flip-flops are in no chain``, exit status 1
 
-The run on final.odb is in the release record. CI still runs the check on
-the placed database only, where the chain part prints that the chains are
-not stitched yet.
+On final.odb of the same build the check printed the same eight chains and
+met the targets (14 s); the copy with the TopMetal1 wire gave ``FAULT: net
+u_remap_crossing.stop_request_seen is wired on TopMetal1``. CI still runs
+the check on the placed database only, where the chain part prints that the
+chains are not stitched yet.

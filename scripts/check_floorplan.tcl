@@ -205,10 +205,15 @@ if {$misaligned} { fault "$misaligned of 136 bus_out bits are not at the height 
 
 # Routing layers
 # Signal wires up to Metal5; supply wires may use TopMetal1 but not TopMetal2
+set decoder [odb::dbWireDecoder]
+set segments [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL" && ![$net isSpecial]} {
-        foreach layer [lmap shape [$wire getShapes] { [$shape getTechLayer] getName }] {
+        $decoder begin $wire
+        while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$step ni $segments} continue
+            set layer [[$decoder getLayer] getName]
             if {$layer in {TopMetal1 TopMetal2}} { fault "net [$net getName] is wired on $layer"; break }
         }
     }
