@@ -34,22 +34,28 @@ export CLOCK_SINK_REACH = 150
 # tree only, ahead of the global-route estimates.
 export SETUP_MARGIN = 0.2
 export HOLD_MARGIN = 0.05
-# The ECO stage repairs on extracted parasitics, after which the whole block
-# is routed again; these margins cover the change of the routes. Hold ended
+# The ECO stage, which alone reads the ECO settings, repairs on extracted
+# parasitics, after which the whole block is routed again; these margins
+# cover the change of the routes. Hold ended
 # 3 ps under a margin of 0.05 ns at sign-off, on the endpoints that the ECO
-# had repaired to exactly that margin, so it gets twice that. Setup keeps
-# +0.2 ns at sign-off as the block's own guard, so the ECO repairs to 0.25
-# ns with the port margin below.
-export ECO_SETUP_MARGIN = 0.15
-export ECO_HOLD_MARGIN = 0.10
-# Read by the ECO stage alone: more setup margin for the flow's port
+# had repaired to exactly that margin, so it got twice that. Setup keeps
+# +0.2 ns at sign-off as the block's own guard, and a release keeps at
+# least the margins of the one before (release 1.4: +0.321 and +0.084 ns).
+# In the first release 1.5 build the new routes took 0.17 ns off a filter
+# product path that the ECO had left at its target of 0.25 ns (sign-off
+# +0.083 ns), and 0.03 ns of hold off a scan input (+0.072 ns). So the ECO
+# now repairs setup to 0.50 ns with the port margin below, and hold to
+# 0.13 ns (run eco_margins_1_5).
+export ECO_SETUP_MARGIN = 0.40
+export ECO_HOLD_MARGIN = 0.13
+# More setup margin for the flow's port
 # budgets, which start about 0.1 ns early at the slow corner (see
 # flow/eco.tcl), and capacitance and slew margins in percent for sign-off's
 # own extraction
 export ECO_PORT_MARGIN = 0.10
 export ECO_CAP_MARGIN = 20
 export ECO_SLEW_MARGIN = 20
-ECO_SETTINGS := ECO_PORT_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN
+ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_MARGIN ECO_CAP_MARGIN ECO_SLEW_MARGIN
 
 # Global route (10_global_route)
 # Share of each layer's tracks withheld from the global router
@@ -63,7 +69,7 @@ export ROUTED_STAGE = 11_detail_route
 # Our stages read these settings too
 STAGE_SETTINGS += BACKEND_CORES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_LIST CTS_ROOT_BUF CTS_SINK_BUF \
     CTS_BUF_DISTANCE CTS_BUF_CELL CLOCK_SINK_REACH \
-    SETUP_MARGIN HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTING_LAYER_ADJUSTMENTS FILL_CELLS DETAILED_ROUTE_END_ITERATION
+    SETUP_MARGIN HOLD_MARGIN ROUTING_LAYER_ADJUSTMENTS FILL_CELLS DETAILED_ROUTE_END_ITERATION
 FLOW_SCRIPTS += flow/parasitics.tcl flow/routing.tcl
 
 $(eval $(call stage,08_scan_chains,07_detail_place.odb,scan_chains))
