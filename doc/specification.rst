@@ -326,9 +326,9 @@ the sample domain through a reset synchronizer of that domain
 read_halted, clears read_running and holds remap_valid low from the first
 clk_sample edge after the fall. The loader can then take only a remap that
 it pops in the cycle of the fall. In the release 1.5 layout at the slow
-corner, the fall reaches those registers' inputs 4.14 ns after the port, and
-with a setup time of 0.48 ns against a clock latency of 2.33 ns, a fall up
-to 2.3 ns before an edge at the ports can miss that edge (0.8 ns at the fast
+corner, the fall reaches those registers' inputs 4.12 ns after the port, and
+with a setup time of 0.45 ns against a clock latency of 2.33 ns, a fall up
+to 2.2 ns before an edge at the ports can miss that edge (0.8 ns at the fast
 corner). The interface gives 2.5 ns. We act at the edge rather than through the
 reset pins, because remap_valid reaches the loader's registers within the
 cycle, and cleared at once it could be taken by some of them and not by
