@@ -317,14 +317,13 @@ at 0.021 ohm per square, 4 um wide, 26 stripes a net).
 
 The specification's static drop limit is 3% of 1.2 V, or 36 mV, on each rail,
 counted from the supply of the chip to any cell in the block. The drops of the
-chip and of the block add up. Each copy of release 1.4 draws 99.6 mW at the
-typical corner in the workload run, or about 83 mA (release 1.3: 119.2 mW,
-99 mA). The drop inside the block, from its TopMetal1 pins, was 0.99 mV
-(0.08%) on VDD and 1.22 mV (0.10%) on VSS in run release_1_4, with the
-activity of that run (release 1.3: 1.22 and 3.09 mV). The drop of the chip,
-up to and along the stripes of each copy, must therefore stay within
-35.01 mV on VDD and 34.78 mV on VSS. For the same grid of the chip the
-current of eight copies falls by 16%, and so does the chip's own drop.
+chip and of the block add up. Each copy of release 1.5 draws 99.3 mW at the
+typical corner in the workload run, or about 83 mA (release 1.4: 99.6 mW,
+release 1.3: 119.2 mW, 99 mA). The drop inside the block, from its TopMetal1
+pins, was at most 0.99 mV (0.08%) in run release_1_5, with the activity of
+that run (release 1.4: 0.99 mV on VDD and 1.22 mV on VSS). The drop of the
+chip, up to and along the stripes of each copy, must therefore stay within
+35.01 mV on each rail.
 
 TopMetal2 belongs to the chip, and the block uses nothing above TopMetal1.
 Signals inside the block use Metal1 to Metal5, so chip signals can cross the
@@ -335,7 +334,7 @@ Metal fill and density
 
 The block is delivered without metal fill. The flow places filler cells but
 no metal fill, so every metal layer is below the kit's minimum density and
-the block has no TopMetal2 at all. In release 1.4 the global Activ density
+the block has no TopMetal2 at all. From release 1.4 the global Activ density
 is also below the 35% of rule AFil.g (run release_1_4), which it met up to
 release 1.3, so the chip's fill must cover Activ too. Fill is left to the chip. The kit's fill script fills only inside a seal
 ring, which the block does not have, and TopMetal2 and the 800 x 800 um
@@ -345,9 +344,9 @@ reach into the area of each copy.
 The block's timing was signed off without fill capacitance, and its SPEF holds
 none. Fill in the area of the block adds coupling that this SPEF does not
 contain, so the chip must time the copies on parasitics extracted after fill.
-The margins of release 1.4 in run release_1_4 were +0.321 ns of setup slack
-(slow corner) and +0.084 ns of hold slack (fast corner), against +0.325 ns
-and +0.096 ns in release 1.2 and 1.3 (run release_08277e4).
+The margins of release 1.5 in run release_1_5 were +0.342 ns of setup slack
+(slow corner) and +0.094 ns of hold slack (fast corner), against +0.321 ns
+and +0.084 ns in release 1.4 (run release_1_4).
 
 The kit's density deck on the unfilled GDS measured the following. These are
 global figures over the block alone, from run drc_extra_08277e4 on the GDS of
@@ -665,15 +664,15 @@ marks the five cells of ECO 1 as used.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 1.4 into build/handoff. Each
+``make handoff`` builds the views of release 1.5 into build/handoff. Each
 Liberty file is written in a session that has only its own corner loaded,
 and without the input driver and the output load of the SDC, so that
-neither is counted into the arcs. The views below are those of release 1.4,
-from the release commit and run release_1_4. The LEF is equal to that of
-release 1.3 byte for byte, outline and pins included. The clock trees are new, so the Liberty
-arcs, the clock insertion and the SDCs' reference registers differ. The
-figures of the sections above that name run release_08277e4 are those of
-release 1.2 and 1.3, and the views of release 1.4 take their place.
+neither is counted into the arcs. The views below are those of release 1.5,
+from the release commit and run release_1_5. The LEF is equal to that of
+release 1.4 byte for byte, outline and pins included (run release_1_5). The
+layout is new, so the Liberty arcs, the clock insertion and the SDCs'
+reference registers differ. The figures of the sections above that name run
+release_08277e4 are those of release 1.2 and 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -687,33 +686,33 @@ release 1.2 and 1.3, and the views of release 1.4 take their place.
      - channelizer.gds
      - the full layout with the SRAM macros merged, without metal fill or
        seal ring
-     - release 1.4
-     - release_1_4
+     - release 1.5
+     - release_1_5
    * - LEF
      - channelizer.lef
      - outline, pins, supply stripes, and obstructions on Metal1 to
        TopMetal1 over the whole outline, without antenna figures
-     - release 1.4
-     - release_1_4
+     - release 1.5
+     - release_1_5
    * - Liberty
      - channelizer_slow.lib, channelizer_fast.lib
      - timing model of the block at the slow corner (1.08 V, 125 C) and at
        the fast corner (1.32 V, -40 C), functional mode, with the clock
        insertion delay, nominal (without the 5% derate)
-     - release 1.4
-     - release_1_4
+     - release 1.5
+     - release_1_5
    * - netlist
      - channelizer.v
      - Verilog gate netlist with scan, without filler cells
-     - release 1.4
-     - release_1_4
+     - release 1.5
+     - release_1_5
    * - SPEF
      - channelizer_slow.spef, channelizer_fast.spef
      - parasitics of the routed block without fill, for flat timing of the
        chip, with the capacitance scaled by 1.12 and 0.88 from the nominal
        extraction
-     - release 1.4
-     - release_1_4
+     - release 1.5
+     - release_1_5
    * - SDC
      - channelizer_func_slow.sdc, channelizer_func_fast.sdc,
        channelizer_shift_slow.sdc, channelizer_shift_fast.sdc,
@@ -721,29 +720,28 @@ release 1.2 and 1.3, and the views of release 1.4 take their place.
      - constraints for the three modes at each corner, written out with each
        port delay referred to a register clock pin, and the crossing
        exceptions
-     - release 1.4
-     - release_1_4
+     - release 1.5
+     - release_1_5
    * - spare cells
      - channelizer_spares.txt
      - every spare cell with its master, place (um, lower left),
        orientation and state (all free)
-     - release 1.4
-     - release_1_4
+     - release 1.5
+     - release_1_5
 
 Each SDC view was written in a session with only its own corner loaded, so
 each port delay refers to the register that sign-off picks at that corner.
 The chip should therefore read each corner with its own SDC. A read-back of
-the views of release 1.4 in a plain OpenSTA session (run release_1_4) gave
+the views of release 1.5 in a plain OpenSTA session (run release_1_5) gave
 sign-off's setup and hold slacks in all three modes at both corners (VIEWS
 PASS).
 
 Sign-off state
 --------------
 
-Release 1.4 passed sign-off at its release commit in modes func, shift and
-capture at the slow, typical and fast corners (signoff/channelizer.toml),
-in the working area that holds the reference of the locked limits, with
-``--record`` and with ``--release`` (run release_1_4), and in a ``make
-signoff`` from an empty build in a clean clone (run signoff_1_4). What is
-left open or unchecked, with the reason for each item, is listed in
-"Channelizer release 1.4", section "Open items".
+Release 1.5 passed sign-off in modes func, shift and capture at the slow,
+typical and fast corners (signoff/channelizer.toml), in the working area
+that holds the reference of the locked limits, with ``--record`` (run
+release_1_5), and in a ``make signoff`` from an empty build in a clean clone
+(run signoff_1_5). What is left open or unchecked, with the reason for each
+item, is listed in "Channelizer release 1.5", section "Open items".

@@ -8,7 +8,7 @@ The record of each run is the file named in the first column.
 
 signoff.csv is generated: sign-off writes it on a run with ``--record``
 (``make signoff SIGNOFF_ARGS=--record``). Its rows of channelizer come from
-run release_1_4, a working-area run with ``--record`` of the release 1.4
+run release_1_5, a working-area run with ``--record`` of the release 1.5
 database. Its rows of channelizer-eco1 are those of release 1.3 (run
 release_1_3); no configuration reads them now.
 
@@ -515,3 +515,30 @@ release_1_3); no configuration reads them now.
      - n/a
      - n/a
      - n/a
+   * - chain_rules
+     - 713c80e, a45841a
+     - floorplan check on 08_scan_chains.odb and final.odb, and on spoilt copies (a chain cut after a first stage, a TopMetal1 wire), where it fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - eco_margins_1_5
+     - 29b63d2 flow
+     - first release 1.5 build, working-area sign-off with --record: SIGNOFF PASS, but setup +0.083 and hold +0.072 after the ECO's reroute; 99.18 mW
+     - +0.083
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 936,414
+   * - release_1_5
+     - dae56dd flow
+     - working-area build with the ECO's repair targets raised; sign-off with --record (SIGNOFF PASS, 29 checks, 99.35 mW), own checks, views read back
+     - +0.342
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 943,463

@@ -2,20 +2,20 @@ name,figure,value
 channelizer,bench_bus_cycles,2
 channelizer,bench_cycles_per_frame,32
 channelizer,bench_latency_cycles,50
-channelizer,cell_area_um2,937695
+channelizer,cell_area_um2,943463
 channelizer,core_area_um2,2.62345e+06
 channelizer,die_area_um2,2.67402e+06
-channelizer,excepted_endpoints,6638
+channelizer,excepted_endpoints,6658
 channelizer,exceptions,14
-channelizer,hold_slack_ns,0.084057
+channelizer,hold_slack_ns,0.09413
 channelizer,latency_spread_cycles,0
 channelizer,max_delays_ns,7.35
 channelizer,period_ns,7.35
-channelizer,power_mw,99.6066
-channelizer,setup_slack_ns,0.32106
-channelizer,synth_cells,94639
-channelizer,timed_endpoints,49660
-channelizer,wire_length_um,2.64736e+06
+channelizer,power_mw,99.3456
+channelizer,setup_slack_ns,0.341609
+channelizer,synth_cells,94856
+channelizer,timed_endpoints,49678
+channelizer,wire_length_um,2.66112e+06
 channelizer-eco1,bench_bus_cycles,2
 channelizer-eco1,bench_cycles_per_frame,32
 channelizer-eco1,bench_latency_cycles,50
