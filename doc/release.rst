@@ -8,8 +8,8 @@ runs at 136 MHz on clk_sample and 100 MHz on clk_fabric. The processor places
 eight copies, one per uplink beam. Release 1.5 is a full-layer spin of
 release 1.4 with the same clocks, outline, pins, macro places and supply
 grid. It mends how the remap path behaves at a fabric reset and at a
-realignment. Its release commit and views are given in run signoff_1_5, and
-the runs that judged it are release_1_5 and signoff_1_5.
+realignment. It is built from commit cd2f58f, and its views come from that
+commit's build, judged in runs release_1_5 and signoff_1_5.
 
 Changes from release 1.4
 ------------------------
@@ -113,8 +113,9 @@ put together (section "Hand-off views").
 into build/handoff. ``make signoff`` rebuilds all stages from a clean
 checkout to GDS, writes the views, runs the whole sign-off
 (signoff/channelizer.toml), the project's own checks and ``make rtl-cases``,
-and fails if any part fails. Its run from an empty build in a clean clone
-with an empty HOME is run signoff_1_5. Each stage reruns only when the
+and fails if any part fails. In a clean clone with an empty HOME it gave
+SIGNOFF PASS at commit cd2f58f from an empty build, with 30 checks and every
+own check passing (run signoff_1_5). Each stage reruns only when the
 content of its inputs changes.
 
 The tools are the ``signoff`` command, OpenROAD, OpenROAD-flow-scripts, Yosys
@@ -126,7 +127,9 @@ Figures
 
 The database passed the whole sign-off in the working area that holds the
 reference of the locked limits, lock and goals among the checks, with
-``--record`` (29 checks, run release_1_5), and every own check passed on it.
+``--record`` (29 checks) and ``--release`` (30 checks, run release_1_5), and
+in ``make signoff`` from an empty build in a clean clone (30 checks, run
+signoff_1_5), where every own check passed too.
 The table gives release 1.5 against release 1.4.
 
 .. list-table::
@@ -233,7 +236,8 @@ Open items
 - DRC with the kit's extra rules and the density rules is not part of
   `make signoff` or of a release run of a block over 10,000 cells, because
   they take over half an hour on this die. They are run once on the GDS of
-  each release (run release_1_5 for this one).
+  each release (run release_1_5 for this one): no marker from the main and
+  extra rules, and only density rules fail.
 - The block carries no metal fill, and each metal layer is under the kit's
   minimum density; from release 1.4 the global Activ density is under its
   35% too (AFil.g), most likely because the smaller clock buffers hold less Activ (not measured). Fill is left to the chip, for the reasons in the

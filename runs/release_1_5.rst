@@ -27,6 +27,14 @@ stamps. These runs judged that build.
      - 09:33 to 09:40
      - LAYOUT PASS, SLACKS PASS in func, shift and capture at both
        corners, MODELS PASS, VIEWS PASS
+   * - ``signoff run signoff/channelizer.toml --release`` at cd2f58f
+     - 10:00 to 10:09
+     - SIGNOFF PASS channelizer, 30 checks (lock 3 of 3, goals 7 of 7,
+       record 19 of 19), report marked ``"release": true``
+   * - extra DRC rules and density on the GDS, once
+     - 09:33 to 09:58
+     - FAIL drc, 3 of 16 items: the main and extra rules give no marker;
+       every failure is a density rule
    * - ``.ci/run`` in a clean clone at dae56dd, empty HOME, ``env -i``
      - 08:49 to 08:55
      - passed (``make ci``: sign-off's function checks, ``make
@@ -87,10 +95,22 @@ that database gave a file equal to release 1.5's handoff/channelizer.lef
 (cmp). On release 1.5's own build the LEF written from 03_power_grid.odb
 equals the one from final.odb, so the outline, the pins and the grid fix it.
 
+The extra DRC run used a copy of the configuration with ``extra_rules`` and
+``density`` on and patience 12 (build/variants/channelizer.toml, from
+``sed`` on signoff/channelizer.toml), ``signoff run ... --only drc``::
+
+    FAIL  drc          3 of 16 items passed, 1474 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1002.00, 667.17) in channelizer
+            fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.' at (1002.00, 667.17) in channelizer
+
+The thirteen failing rules are AFil.g, M1.j, M1Fil.h, M2.j to M5.j, M2Fil.h
+to M5Fil.h and TM1.c, all density rules, since the block carries no fill.
+
 Branch coverage fell because two arms of remap_crossing's flush logic that
 the twelve runs reached in release 1.4 are no longer reached (coverage's
 uncovered.txt, lines 247 and 258): the halt clears read_running and the read
 pointer before any stop request arrives, so read_running no longer waits for
-the request, and the request no longer meets a nonzero read pointer. Not run here: the extra DRC rules and density, which follow in this
-record, and a second build of the same inputs for comparison, which the clean
-clone's build of run signoff_1_5 gives.
+the request, and the request no longer meets a nonzero read pointer.
+
+The clean clone's build of run signoff_1_5 is the second build of the same
+inputs, compared there.

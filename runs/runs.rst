@@ -542,3 +542,12 @@ release_1_3); no configuration reads them now.
      - 0
      - 0
      - 943,463
+   * - signoff_1_5
+     - cd2f58f
+     - make signoff from an empty build in a clean clone, empty HOME: SIGNOFF PASS, 30 checks, every own check; 32 of 33 build files equal to the working area's (10_global_route.odb differs, final database and views equal)
+     - +0.342
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 943,463

@@ -19,10 +19,12 @@ reaches the loader, and a realignment right after a regular frame boundary
 no longer loses a queued batch. The floorplan check's chain and layer rules
 now judge the stitched and routed databases in `make signoff`. Setup and
 hold keep at least release 1.4's margins (+0.342 and +0.094 ns), power is
-99.3 mW. The release commit and its `make signoff` from an empty build in a
-clean clone are given in `runs/signoff_1_5.rst`, and the views of
-`make handoff` at that commit are the ones handed to the chip
-(`doc/release.rst`).
+99.3 mW. Release 1.5 is commit cd2f58f. Its `make signoff` from an empty
+build in a clean clone with an empty HOME gave SIGNOFF PASS in the modes
+func, shift and capture (30 checks, lock and record among them), and every
+own check passed (`runs/signoff_1_5.rst`). The views of `make handoff` at
+that commit are the ones handed to the chip (`doc/release.rst`). Commits
+after it change only run records and documents.
 
 | Release | Commit | What it was |
 |---|---|---|
@@ -31,7 +33,7 @@ clean clone are given in `runs/signoff_1_5.rst`, and the views of
 | 1.2 | 08277e4 | 64 spare islands for metal-only fixes (+0.325 ns) |
 | 1.3 | 78efbe1 | the 1.2 layout with ECO 1, a fix in metal only (remaps at the fall of rst_sample_n) |
 | 1.4 | d033f76 | full-layer spin: ECO 1 in the RTL, power from 119.2 to 99.6 mW |
-| 1.5 | see `runs/signoff_1_5.rst` | full-layer spin: remaps at a fabric reset and at a realignment, chain rules of the floorplan check |
+| 1.5 | cd2f58f | full-layer spin: remaps at a fabric reset and at a realignment, chain rules of the floorplan check |
 
 Release 1.3 still builds from its commit: `git checkout 78efbe1` and `make
 signoff` there rebuild the 1.2 database, apply ECO 1 and sign off both. The
@@ -46,12 +48,13 @@ build of run release_1_5.
 
 ## Status
 
-**SIGNOFF PASS** for release 1.5 in the modes func, shift and capture, with
-nothing pending, on the build of run release_1_5 in the working area where
-the locked limits' reference lies, with `--record` (29 checks). Every own
-check passed on the same build. `make signoff` in a clean clone is in
-`runs/signoff_1_5.rst`. The table gives the specification's targets against
-the measured results.
+**SIGNOFF PASS** for release 1.5 at commit cd2f58f in the modes func, shift
+and capture, with nothing pending: `make signoff` from an empty build in a
+clean clone (30 checks, lock, goals and record among them, and every own
+check, run signoff_1_5), and in the working area on its own build with
+`--record` (29 checks) and with `--release` (30 checks, run release_1_5).
+The two builds give the same final database and views. The table gives the
+specification's targets against the measured results.
 
 | Target | Limit | Measured (release 1.5) | Run | State |
 |---|---|---|---|---|
@@ -81,7 +84,8 @@ the measured results.
 | frame_phase / bin_index loads (own check) | at most 16 in the routed database | at most 13, 411 copies | release_1_5 | met |
 | Gate simulation, equivalence, crossings, LVS | pass | all pass | release_1_5 | met |
 | DRC, the kit's main rules | no marker | pass | release_1_5 | met |
-| DRC, the kit's extra rules and density | no marker | see run release_1_5 | release_1_5 | open, fill left to the chip |
+| DRC, the kit's extra rules | no marker | 0 markers from the main and extra decks, run once outside `make signoff` | release_1_5 | met |
+| DRC, density | no marker | every metal layer under its minimum and the global Activ density (AFil.g) under 35%, since the block carries no fill (13 rules, as in release 1.4) | release_1_5 | open, fill left to the chip |
 | Line and branch coverage | 90% | 99.55% lines, 98.32% branches (sign-off's twelve runs) | release_1_5 | met |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (3 drawn mutants proved equivalent by sign-off and redrawn, 1 set aside) | release_1_5 | met |
 
@@ -149,7 +153,8 @@ after are in `runs/power_measures.rst` and in the specification (Power).
 - DRC with the kit's extra rules and the density rules is not part of
   `make signoff` or of a release run of a block over 10,000 cells, because
   they take over half an hour on this die. They are run once on the GDS of
-  each release (run release_1_5 for this one).
+  each release (run release_1_5 for this one): no marker from the main and
+  extra rules, and only density rules fail.
 - The block carries no metal fill, and each metal layer is under the kit's
   minimum density; from release 1.4 the global Activ density is under its
   35% too (AFil.g), most likely because the smaller clock buffers hold less Activ (not measured). Fill is left to the chip, for the reasons in the
@@ -201,9 +206,8 @@ clean clone with an empty HOME in 6 minutes, beside a flow.
 `make signoff` rebuilds everything from a clean checkout to GDS and the
 hand-off views, runs the whole sign-off, the project's own checks on the
 final database (the floorplan check also on the stitched one) and `make
-rtl-cases`, and fails if any part fails. In the working area the flow took
-44 minutes from an empty build and sign-off with the own checks 12 minutes
-(run release_1_5).
+rtl-cases`, and fails if any part fails. In the clean clone of release 1.5
+it took 56 minutes from an empty build (`runs/signoff_1_5.rst`).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, against
 which sign-off's `record` check holds later runs. Each stage reruns only when
 the content of its inputs changes, so after a change to one stage only that
