@@ -189,10 +189,10 @@ While out_valid is low, out_frame, out_slot, out_i and out_q are all zero.
 Warm-up
   After a sample reset or a realignment, out_valid stays low until output
   frame 16 counted from the aligning strobe's frame 0. From then on it stays
-  high until the next reset or slip. After a slip, every frame whose last
-  sample was on in_* at least three cycles before the deviating input still
-  comes out with out_valid high. out_valid then falls. Input frames 0 to 6
-  never reach the output, because their windows reach back before sample 0.
+  high until a sample reset or a slip. After a slip, out_* carry the old
+  alignment's slots until out_valid falls 48 cycles after the deviating input
+  was on in_*, also within a frame. Input frames 0 to 6 never reach the
+  output, because their windows reach back before sample 0.
 
 Latency
   With all delays at zero, slot 0 of output frame ``m`` is on the outputs a
@@ -283,15 +283,16 @@ Apply time
   Each remap is applied at one input-frame boundary, the same for all its
   bins. Phase 0 of switch frame ``n`` is the clk_sample cycle that begins five
   cycles before slot 0 of output frame ``n - 1`` is on out_*. The map for
-  input frame ``n`` is loaded at the edge that ends it. The loader takes a
-  remap out of the FIFO only in phases 1 to 25 of a switch frame, at most one
-  every eight cycles, and spends eight cycles expanding it. A remap taken out
-  of the FIFO during switch frame ``n`` is applied at the boundary of input
-  frame ``n + 2``. While the block hunts, and from a slip to the first
-  boundary of the new alignment, the time of a pop is free. Every remap taken
-  out of the FIFO then applies no later than input frame 7, the first one
-  written. The cycle counts behind this rule are in the table under "Timing
-  constants".
+  input frame ``n`` is loaded at the edge that ends it. A pop is the
+  clk_sample cycle in which the loader takes a remap out of the FIFO; the
+  remap's entry is freed at the edge that ends it. Pops fall only in phases 2
+  to 26 of a switch frame, at most one every eight cycles, and the loader
+  spends eight cycles expanding each remap. A remap popped during switch
+  frame ``n`` is applied at the boundary of input frame ``n + 2``. While the
+  block hunts, and from a slip to the first boundary of the new alignment,
+  the time of a pop is free. Every remap popped then applies no later than
+  input frame 7, the first one written. The cycle counts behind this rule are
+  in the table under "Timing constants".
 
 Two remaps in one batch
   A bin covered by two remaps that apply at the same boundary takes the later
@@ -335,12 +336,12 @@ cycle is 7.35 ns and a clk_fabric cycle 10 ns.
      - 5 cycles
    * - remap on bus_in to the word in the FIFO
      - 2 fabric edges (stage one, then the FIFO)
-   * - clk_fabric edge that writes a word into the FIFO to the first clk_sample cycle in which the loader can take it
-     - the cycle begins at the third clk_sample edge after it, the fourth when a synchronizer resolves late
+   * - clk_fabric edge that writes a word into the FIFO to the first pop that can take it
+     - the pop begins at the fourth clk_sample edge after it, the fifth when a synchronizer resolves late
    * - pop to the first remap that can take its FIFO entry
-     - the remap taken into stage one at the third clk_fabric edge after the pop, the fourth when a synchronizer resolves late
+     - the remap taken into stage one at the third clk_fabric edge after the edge that ends the pop, the fourth when a synchronizer resolves late
    * - loader's pop window
-     - phases 1 to 25 of the switch frame, one pop every 8 cycles
+     - phases 2 to 26 of the switch frame, one pop every 8 cycles
    * - pop in switch frame ``n`` to the boundary that applies it
      - the boundary of input frame ``n + 2``
    * - bus_in to bus_out
@@ -349,6 +350,8 @@ cycle is 7.35 ns and a clk_fabric cycle 10 ns.
      - 2 fabric cycles
    * - deviating input on in_* (a strobe or a sample out of turn, a missing sample or strobe) to evt_frame_slip
      - 1 cycle
+   * - deviating input on in_* to out_valid low
+     - 48 cycles
    * - end of a fabric reset alone to the FIFO taking remaps again
      - at most 13 fabric cycles
    * - end of a sample reset alone to the FIFO taking remaps again

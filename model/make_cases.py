@@ -32,8 +32,9 @@ MARGIN_CYCLES = 3
 BURST_MARGIN_CYCLES = 2.5
 FIFO_DEPTH = 8
 RESET_RELEASE_EDGES = 2
-# When the write side sees a pop is not among the documented constants, so
-# the FIFO-full decision is only trusted outside a wide window around it.
+# The schedule knows the time of a pop only to a window, so the FIFO-full
+# decision is only trusted outside a wide window around the time at which
+# the write side sees the pop.
 POP_SEEN_NS = (0.0, 6 * FABRIC_PERIOD_NS)
 POP_SPREAD_NS = 2 * SAMPLE_PERIOD_NS
 RESET_SEEN_NS = 4 * FABRIC_PERIOD_NS
@@ -503,14 +504,15 @@ def schedule(run, accept_either, skip=()):
 
 
 # Exact loader timing
-# Runs marked exact place remaps against single clock edges. With the bench's
-# clocks both starting low, a word written into the FIFO at edge W shows in
-# the crossing's output register at the third clk_sample edge after W. The
-# loader decides a pop in a cycle of phase 0 to 24 once it is idle, pops in
-# the next cycle and takes the word at the edge that ends the pop cycle. Its
-# next decision comes six cycles after that edge, so pops are eight cycles
-# apart. A remap popped in switch frame n applies at the boundary of input
-# frame n + 2.
+# Runs marked exact place remaps against single clock edges. Phases are those
+# of "Channelizer interface" (Apply time), and a pop is the cycle in which the
+# loader takes a word. With the bench's clocks both starting low, a word
+# written into the FIFO at edge W shows in the crossing's output register at
+# the third clk_sample edge after W. An idle loader decides a pop in a cycle
+# of phase 1 to 25, and the pop is the next cycle, in phase 2 to 26. Its next
+# decision comes six cycles after the edge that ends the pop, so pops are
+# eight cycles apart. A remap popped in switch frame n applies at the
+# boundary of input frame n + 2.
 
 def sample_edges_after(time_ns, count):
     first = int((time_ns - SAMPLE_PERIOD_NS / 2) // SAMPLE_PERIOD_NS) + 1
@@ -540,7 +542,7 @@ def frame_starts(run):
             raise CaseError(f"{run.name}: exact timing does not follow a sample reset")
         frame = 0
         while run.boundary(index, frame) < limit:
-            starts.append((run.boundary(index, frame) - SAMPLE_PERIOD_NS, index, frame))
+            starts.append((run.boundary(index, frame) - 2 * SAMPLE_PERIOD_NS, index, frame))
             frame += 1
     return sorted(starts)
 
@@ -563,8 +565,8 @@ def pop_cycle(starts, visible, last_take):
     period = SAMPLE_PERIOD_NS
     decision = visible if last_take is None else max(visible, last_take + 6 * period)
     place = frame_of(starts, decision)
-    if place is None or place[2] > 24:
-        decision = next_frame_start(starts, decision)
+    if place is None or not 1 <= place[2] <= 25:
+        decision = next_frame_start(starts, decision - period) + period
     return decision + period, frame_of(starts, decision + period)
 
 
@@ -660,11 +662,11 @@ def exact_schedule(run):
             note = f", fabric reset {fall - write:.2f} ns after its write and {fall - pop:.2f} ns into its pop cycle"
 
         epoch, frame, phase = place
-        if not 1 <= phase <= 25:
+        if not 2 <= phase <= 26:
             error(entry, f"is popped in phase {phase}")
         take = pop + period
         for start, _, frame_number in starts[1:]:
-            if frame_number == 0 and take - 2 * period < start < take + 8 * period:
+            if frame_number == 0 and take - 3 * period < start < take + 7 * period:
                 error(entry, "is expanded across a restart")
         last_take = take
         leaves.append(take)
@@ -1234,7 +1236,7 @@ def exact_pop(run, cycle):
 
 def remap_in_phase(run, epoch, frame, phase):
     """Fabric cycle of a remap whose pop cycle comes in `phase` of switch frame `frame`, or just after."""
-    start = run.boundary(epoch, frame) - SAMPLE_PERIOD_NS
+    start = run.boundary(epoch, frame) - 2 * SAMPLE_PERIOD_NS
     cycle = first_fabric_cycle_after(start + (phase - 4) * SAMPLE_PERIOD_NS) - 2
     while True:
         write, pop, place = exact_pop(run, cycle)
@@ -1262,20 +1264,20 @@ def fabric_fall(attempt):
     frame = 18
     falls = []
     for index, offset in enumerate(FABRIC_FALLS):
-        cycle = remap_in_phase(run, 0, frame, 6)
+        cycle = remap_in_phase(run, 0, frame, 7)
         write, pop, _ = exact_pop(run, cycle)
         if write + offset > pop - 1.0:
             break
         falls.append((cycle, write + offset, index))
         frame += 2
-    cycle = remap_in_phase(run, 0, frame, 6)
+    cycle = remap_in_phase(run, 0, frame, 7)
     write, pop, _ = exact_pop(run, cycle)
     falls.append((cycle, pop - 1.0, len(falls)))
     frame += 2
 
     # Falls inside the pop cycle still take the remap
     for index, offset in enumerate(POP_CYCLE_FALLS):
-        cycle = remap_in_phase(run, 0, frame, 6)
+        cycle = remap_in_phase(run, 0, frame, 7)
         write, pop, _ = exact_pop(run, cycle)
         falls.append((cycle, pop + offset, 20 + index))
         frame += 2
@@ -1285,12 +1287,12 @@ def fabric_fall(attempt):
         run.fabric_fall_at(fall, low_periods[tests % 3])
         tests += 1
 
-    # Eight remaps wait behind a remap popped in phase 18 or 19, which keeps
-    # the loader from the next pop until phase 1 of the next switch frame.
+    # Eight remaps wait behind a remap popped in phase 19 or 20, which keeps
+    # the loader from the next pop until phase 2 of the next switch frame.
     # Each head of the queue has a bin of its own.
     queued = (18, 19, 23, 27, 28, 29, 30)
     for index, place in enumerate(("write", "middle", "pop")):
-        cycle = remap_in_phase(run, 0, frame, 18)
+        cycle = remap_in_phase(run, 0, frame, 19)
         run.word(cycle, disable(run, 24 + index), f"bin {24 + index} off ahead of the queue, test {tests}")
         write, pop, _ = exact_pop(run, cycle)
         first = first_fabric_cycle_after(pop + SAMPLE_PERIOD_NS) - 2
@@ -1325,19 +1327,19 @@ def slip_batch(attempt):
     begin(run)
     run.samples(16 * 30)
     run.align()
-    run.word(remap_in_phase(run, 0, 17, 6), model.remap_word(0, 0, [fragment(16, 0), fragment(16, 0, drop=1)], run.beam),
+    run.word(remap_in_phase(run, 0, 17, 7), model.remap_word(0, 0, [fragment(16, 0), fragment(16, 0, drop=1)], run.beam),
              "bins 0-15 to slots 0-15, bins 16-31 dropped")
 
     # Each strobe becomes sample 0 of a new alignment
     for epoch, (moves, shift) in enumerate(SLIP_STROBES):
         fits = []
         for frame in (21, 22, 23):
-            around = remap_in_phase(run, epoch, frame, 20)
-            fits = [cycle for cycle in range(around - 4, around + 8) if exact_pop(run, cycle)[2] == (epoch, frame, 22)]
+            around = remap_in_phase(run, epoch, frame, 21)
+            fits = [cycle for cycle in range(around - 4, around + 8) if exact_pop(run, cycle)[2] == (epoch, frame, 23)]
             if fits:
                 break
         if not fits:
-            raise CaseError(f"{run.name}: no remap of epoch {epoch} is popped in phase 22")
+            raise CaseError(f"{run.name}: no remap of epoch {epoch} is popped in phase 23")
         first = max(fits, key=lambda cycle: edge_distance(fabric_edge(cycle + 2)))
         _, pop, _ = exact_pop(run, first)
         for index, (bin_index, slot) in enumerate(moves):
@@ -1410,18 +1412,20 @@ gets a remap right after the flush, which must be applied.
 fabric_fall and slip_batch place their remaps against single clock edges of
 the bench's own clock grids. A word written into the FIFO at a clk_fabric edge
 shows in the crossing's output register at the third clk_sample edge after it,
-and an idle loader pops it in the cycle after that. In fabric_fall each test
-remap disables one bin. rst_fabric_n falls between 0.2 ns after the write and
-1 ns before the loader's pop cycle, where the remap is lost and the bin stays
-in its slot, and 1.0, 3.7 and 6.35 ns into the pop cycle, where the remap is
-still taken and applied. At three more falls eight remaps wait in the FIFO
-behind one popped in phase 18 or 19, and all eight are lost. These falls come
-0.2 ns after the last write, midway, and 1 ns before the pop cycle of the
-head. rst_fabric_n stays low for one to three fabric periods.
+and an idle loader pops it in the cycle that begins at the fourth. A pop and
+the phases of a switch frame are those of "Channelizer interface" (Apply
+time). In fabric_fall each test remap disables one bin. rst_fabric_n falls
+between 0.2 ns after the write and 1 ns before the loader's pop, where the
+remap is lost and the bin stays in its slot, and 1.0, 3.7 and 6.35 ns into
+the pop, where the remap is still taken and applied. At three more falls
+eight remaps wait in the FIFO behind one popped in phase 19 or 20, and all
+eight are lost. These falls come 0.2 ns after the last write, midway, and
+1 ns before the pop of the head. rst_fabric_n stays low for one to three
+fabric periods.
 
 slip_batch realigns the block four times with a strobe where none is due. Each
 time, two or three remaps come in consecutive fabric cycles so that the loader
-pops the first in phase 22 of a switch frame and the next ones in the
+pops the first in phase 23 of a switch frame and the next ones in the
 following frame. In three of the slips the strobe is on the other cycle
 parity, in the sample cycle that holds the clk_sample edge at which the pop of
 the first remap begins, so the restart comes one cycle after a regular

@@ -37,9 +37,9 @@ module remap_loader (
   localparam int HALF = 16;
   localparam int PACKETS = 4;
 
-  // A pop decided in phase 24 happens in phase 25. Its last fragment is then
-  // expanded in the cycle of the next frame_start, the last cycle that still
-  // joins the batch.
+  // Count 24 is phase 25 of the switch frame. A pop decided there falls in
+  // phase 26, and its last fragment is expanded in the cycle of the next
+  // frame_start (phase 1), the last cycle that still joins the batch.
   localparam logic [4:0] LAST_POP_DECISION = 5'd24;
 
   function automatic logic [3:0] larger(input logic [3:0] first, input logic [3:0] second);
@@ -50,7 +50,7 @@ module remap_loader (
     return (value << amount) | (value >> (6'd32 - {1'b0, amount}));
   endfunction
 
-  // Frame phase, 0 in the cycle of frame_start
+  // Count of the switch frame: 0 in the cycle of frame_start, which is phase 1
   (* keep *) logic [4:0] frame_phase_loader;
   logic [4:0] current_phase;
 

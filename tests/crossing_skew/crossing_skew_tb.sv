@@ -260,8 +260,8 @@ module crossing_skew_tb;
 
   // Take monitor
   // The clk_sample cycle in which rst_fabric_n falls ends at the first rising
-  // edge after the fall. A pop at that edge may take its word, and a pop at
-  // any later edge before the FIFO has reopened must take nothing.
+  // edge after the fall. A pop that ends at that edge may take its word, and
+  // a pop that ends later, before the FIFO has reopened, must take nothing.
   always @(posedge clk_sample) begin
     int index;
     logic [104:0] nearest;

@@ -63,18 +63,20 @@ gets a remap right after the flush, which must be applied.
 fabric_fall and slip_batch place their remaps against single clock edges of
 the bench's own clock grids. A word written into the FIFO at a clk_fabric edge
 shows in the crossing's output register at the third clk_sample edge after it,
-and an idle loader pops it in the cycle after that. In fabric_fall each test
-remap disables one bin. rst_fabric_n falls between 0.2 ns after the write and
-1 ns before the loader's pop cycle, where the remap is lost and the bin stays
-in its slot, and 1.0, 3.7 and 6.35 ns into the pop cycle, where the remap is
-still taken and applied. At three more falls eight remaps wait in the FIFO
-behind one popped in phase 18 or 19, and all eight are lost. These falls come
-0.2 ns after the last write, midway, and 1 ns before the pop cycle of the
-head. rst_fabric_n stays low for one to three fabric periods.
+and an idle loader pops it in the cycle that begins at the fourth. A pop and
+the phases of a switch frame are those of "Channelizer interface" (Apply
+time). In fabric_fall each test remap disables one bin. rst_fabric_n falls
+between 0.2 ns after the write and 1 ns before the loader's pop, where the
+remap is lost and the bin stays in its slot, and 1.0, 3.7 and 6.35 ns into
+the pop, where the remap is still taken and applied. At three more falls
+eight remaps wait in the FIFO behind one popped in phase 19 or 20, and all
+eight are lost. These falls come 0.2 ns after the last write, midway, and
+1 ns before the pop of the head. rst_fabric_n stays low for one to three
+fabric periods.
 
 slip_batch realigns the block four times with a strobe where none is due. Each
 time, two or three remaps come in consecutive fabric cycles so that the loader
-pops the first in phase 22 of a switch frame and the next ones in the
+pops the first in phase 23 of a switch frame and the next ones in the
 following frame. In three of the slips the strobe is on the other cycle
 parity, in the sample cycle that holds the clk_sample edge at which the pop of
 the first remap begins, so the restart comes one cycle after a regular
