@@ -1,18 +1,44 @@
-Channelizer release 1.5
+Channelizer release 1.6
 =======================
 
-Release 1.5 is the sixth hand-off of the uplink channelizer, one beam's 32-bin
-polyphase channelizer with its subchannel switch, as a flat hard block in IHP
-SG13G2 (level ``channelizer``). It has six two-port 256x32 SRAM macros and
-runs at 136 MHz on clk_sample and 100 MHz on clk_fabric. The processor places
-eight copies, one per uplink beam. Release 1.5 is a full-layer spin of
-release 1.4 with the same clocks, outline, pins, macro places and supply
-grid. It mends how the remap path behaves at a fabric reset and at a
-realignment. It is built from commit cd2f58f, and its views come from that
-commit's build, judged in runs release_1_5 and signoff_1_5.
+Release 1.6 is the seventh hand-off of the uplink channelizer, one beam's
+32-bin polyphase channelizer with its subchannel switch, as a flat hard block
+in IHP SG13G2 (level ``channelizer``). It has six two-port 256x32 SRAM macros
+and runs at 136 MHz on clk_sample and 100 MHz on clk_fabric. The processor
+places eight copies, one per uplink beam. Release 1.6 has the design of
+release 1.5 and corrects two timing rules of "Channelizer interface" to what
+that design does. Release 1.5 was a full-layer spin of release 1.4 with the
+same clocks, outline, pins, macro places and supply grid, which mended how
+the remap path behaves at a fabric reset and at a realignment. The commit of
+release 1.6 and its build are given in run signoff_1_6.
 
-Changes from release 1.4
+Changes from release 1.5
 ------------------------
+
+- "Channelizer interface", Apply time: a pop is the clk_sample cycle in which
+  the loader takes a remap out of the FIFO, and its entry is freed at the
+  edge that ends it. Pops fall in phases 2 to 26 of a switch frame. Release
+  1.5's interface gave phases 1 to 25 and the third clk_sample edge after the
+  write, which counted the cycle in which the loader decides, one before the
+  pop that its rules on a fabric reset and on the freed entry count. A
+  reader who timed the FIFO's fill or a fabric reset against that window was
+  one cycle early. Timing constants now give the fourth clk_sample edge after
+  the write, the fifth when a synchronizer resolves late, and count the freed
+  entry from the edge that ends the pop.
+- "Channelizer interface", Warm-up: after a slip, out_* carry the old
+  alignment's slots until out_valid falls 48 cycles after the deviating
+  input, also within a frame, and Timing constants has that row. Release
+  1.5's interface said that every frame whose last sample came three cycles
+  before the deviating input came out whole; the design, in releases 1.4 and
+  1.5 alike, cuts that frame.
+- The case generator and the case notes count phases as the interface does,
+  and so do a comment of remap_loader.sv and one of the crossing check. The
+  case files are the same byte for byte. Apart from those two comment lines
+  the RTL, the constraints, the flow and the sign-off configuration are
+  release 1.5's.
+
+Changes from release 1.4, in release 1.5
+----------------------------------------
 
 - A fabric reset halts the remap FIFO's read side at the fall of
   rst_fabric_n. A reset synchronizer of rst_fabric_n in the clk_sample
@@ -198,6 +224,11 @@ Open items
   `make signoff`), with the same testbench. Gate simulation, coverage and
   mutants do not include them, and the coverage figures above are those of
   the twelve runs.
+- The testbench does not check the 48 cycles from a deviating input to
+  out_valid low (interface, Warm-up); they were read with a probe of the
+  bench at RTL (run timing_probe). After a slip the bench fails only a fall
+  of out_valid before the deviating input's cycle and a frame whose input
+  frame was not complete before the slip.
 - The testbench and the crossing check with reset arrival skew
   (tests/crossing_skew) are RTL simulations without gate delays. A fall of
   rst_fabric_n less than 2.5 ns before a clk_sample edge can count for the

@@ -551,3 +551,12 @@ release_1_3); no configuration reads them now.
      - 0
      - 0
      - 943,463
+   * - timing_probe
+     - fdd3bf8
+     - RTL: the bench with a probe of the loader, the crossing and out_valid, 14 runs; pops in phases 2 to 26, out_valid low 48 cycles after each of 7 deviating inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -11,20 +11,21 @@ carrier can be split across gaps or rebuilt from fragments without a phase
 step. The block runs at 136 MHz (clk_sample) and 100 MHz (clk_fabric), with
 six two-port 256x32 SRAM macros.
 
-**Release 1.5** is a full-layer spin of release 1.4 with three faults of
-the remap path mended and the same clocks, outline and pins. A fabric reset
-now halts the remap FIFO's read side at the fall of rst_fabric_n, so remaps
-in the FIFO are lost as the interface says and no partly cleared word
-reaches the loader, and a realignment right after a regular frame boundary
-no longer loses a queued batch. The floorplan check's chain and layer rules
-now judge the stitched and routed databases in `make signoff`. Setup and
-hold keep at least release 1.4's margins (+0.342 and +0.094 ns), power is
-99.3 mW. Release 1.5 is commit cd2f58f. Its `make signoff` from an empty
-build in a clean clone with an empty HOME gave SIGNOFF PASS in the modes
-func, shift and capture (30 checks, lock and record among them), and every
-own check passed (`runs/signoff_1_5.rst`). The views of `make handoff` at
-that commit are the ones handed to the chip (`doc/release.rst`). Commits
-after it change only run records and documents.
+**Release 1.6** has the design of release 1.5 and corrects two timing rules
+of the interface to what that design does: a pop is the clk_sample cycle in
+which the loader takes a remap, so pops fall in phases 2 to 26 of a switch
+frame, and after a slip out_valid falls 48 cycles after the deviating input,
+also within a frame. Its RTL differs from release 1.5's in two comment lines
+only, and its constraints, flow and sign-off configuration are the same.
+Release 1.5 was a full-layer spin of release 1.4 with three faults of the
+remap path mended and the same clocks, outline and pins: a fabric reset
+halts the remap FIFO's read side at the fall of rst_fabric_n, a
+realignment right after a regular frame boundary no longer loses a queued
+batch, and the floorplan check's chain and layer rules judge the stitched
+and routed databases in `make signoff`. The release commit of 1.6 and its
+`make signoff` from an empty build in a clean clone are given in
+`runs/signoff_1_6.rst`, and the views of `make handoff` at that commit are
+the ones handed to the chip (`doc/release.rst`).
 
 | Release | Commit | What it was |
 |---|---|---|
@@ -34,6 +35,7 @@ after it change only run records and documents.
 | 1.3 | 78efbe1 | the 1.2 layout with ECO 1, a fix in metal only (remaps at the fall of rst_sample_n) |
 | 1.4 | d033f76 | full-layer spin: ECO 1 in the RTL, power from 119.2 to 99.6 mW |
 | 1.5 | cd2f58f | full-layer spin: remaps at a fabric reset and at a realignment, chain rules of the floorplan check |
+| 1.6 | see `runs/signoff_1_6.rst` | release 1.5's design; the interface's pop window and output after a slip corrected |
 
 Release 1.3 still builds from its commit: `git checkout 78efbe1` and `make
 signoff` there rebuild the 1.2 database, apply ECO 1 and sign off both. The
@@ -54,7 +56,9 @@ clean clone (30 checks, lock, goals and record among them, and every own
 check, run signoff_1_5), and in the working area on its own build with
 `--record` (29 checks) and with `--release` (30 checks, run release_1_5).
 The two builds give the same final database and views. The table gives the
-specification's targets against the measured results.
+specification's targets against the measured results of release 1.5, whose
+design release 1.6 keeps; `make signoff` of release 1.6 is in
+`runs/signoff_1_6.rst`.
 
 | Target | Limit | Measured (release 1.5) | Run | State |
 |---|---|---|---|---|
@@ -115,6 +119,11 @@ after are in `runs/power_measures.rst` and in the specification (Power).
   `make signoff`), with the same testbench. Gate simulation, coverage and
   mutants do not include them, and the coverage figures above are those of
   the twelve runs.
+- The testbench does not check the 48 cycles from a deviating input to
+  out_valid low (interface, Warm-up); they were read with a probe of the
+  bench at RTL (run timing_probe). After a slip the bench fails only a fall
+  of out_valid before the deviating input's cycle and a frame whose input
+  frame was not complete before the slip.
 - The testbench and the crossing check with reset arrival skew
   (tests/crossing_skew) are RTL simulations without gate delays. A fall of
   rst_fabric_n less than 2.5 ns before a clk_sample edge can count for the
