@@ -9,8 +9,11 @@ places eight copies, one per uplink beam. Release 1.6 has the design of
 release 1.5 and corrects two timing rules of "Channelizer interface" to what
 that design does. Release 1.5 was a full-layer spin of release 1.4 with the
 same clocks, outline, pins, macro places and supply grid, which mended how
-the remap path behaves at a fabric reset and at a realignment. The commit of
-release 1.6 and its build are given in run signoff_1_6.
+the remap path behaves at a fabric reset and at a realignment. Release 1.6
+is built from commit f7d4c13, and its views come from that commit's build,
+judged in run signoff_1_6. That build and a build of release 1.5 from empty
+beside it gave every stage database and view equal, so the database and
+views are release 1.5's.
 
 Changes from release 1.5
 ------------------------
@@ -140,9 +143,10 @@ into build/handoff. ``make signoff`` rebuilds all stages from a clean
 checkout to GDS, writes the views, runs the whole sign-off
 (signoff/channelizer.toml), the project's own checks and ``make rtl-cases``,
 and fails if any part fails. In a clean clone with an empty HOME it gave
-SIGNOFF PASS at commit cd2f58f from an empty build, with 30 checks and every
-own check passing (run signoff_1_5). Each stage reruns only when the
-content of its inputs changes.
+SIGNOFF PASS at commit f7d4c13 from an empty build, with 30 checks and every
+own check passing, and ``--release`` on that build passed with 30 checks
+(run signoff_1_6). Each stage reruns only when the content of its inputs
+changes.
 
 The tools are the ``signoff`` command, OpenROAD, OpenROAD-flow-scripts, Yosys
 with read_slang, SBY with Yices, Verilator, Icarus Verilog, KLayout, Python 3
@@ -154,9 +158,10 @@ Figures
 The database passed the whole sign-off in the working area that holds the
 reference of the locked limits, lock and goals among the checks, with
 ``--record`` (29 checks) and ``--release`` (30 checks, run release_1_5), and
-in ``make signoff`` from an empty build in a clean clone (30 checks, run
-signoff_1_5), where every own check passed too.
-The table gives release 1.5 against release 1.4.
+in ``make signoff`` from an empty build in a clean clone at commits cd2f58f
+and f7d4c13 (30 checks, runs signoff_1_5 and signoff_1_6), where every own
+check passed too. The table gives release 1.5, whose database release 1.6
+keeps, against release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -267,8 +272,9 @@ Open items
 - DRC with the kit's extra rules and the density rules is not part of
   `make signoff` or of a release run of a block over 10,000 cells, because
   they take over half an hour on this die. They are run once on the GDS of
-  each release (run release_1_5 for this one): no marker from the main and
-  extra rules, and only density rules fail.
+  each release (run release_1_5 for this one; the GDS of release 1.6 is the
+  same layout): no marker from the main and extra rules, and only density
+  rules fail.
 - The block carries no metal fill, and each metal layer is under the kit's
   minimum density; from release 1.4 the global Activ density is under its
   35% too (AFil.g), most likely because the smaller clock buffers hold less Activ (not measured). Fill is left to the chip, for the reasons in the

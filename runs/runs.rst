@@ -560,3 +560,12 @@ release_1_3); no configuration reads them now.
      - n/a
      - n/a
      - n/a
+   * - signoff_1_6
+     - f7d4c13
+     - make signoff from an empty build in a clean clone, empty HOME: SIGNOFF PASS, 30 checks, every own check; --release on that build SIGNOFF PASS, 30 checks; 33 of 33 build files equal to a build of release 1.5 (cd2f58f) made beside it
+     - +0.342
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 943,463

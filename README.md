@@ -22,10 +22,14 @@ remap path mended and the same clocks, outline and pins: a fabric reset
 halts the remap FIFO's read side at the fall of rst_fabric_n, a
 realignment right after a regular frame boundary no longer loses a queued
 batch, and the floorplan check's chain and layer rules judge the stitched
-and routed databases in `make signoff`. The release commit of 1.6 and its
-`make signoff` from an empty build in a clean clone are given in
-`runs/signoff_1_6.rst`, and the views of `make handoff` at that commit are
-the ones handed to the chip (`doc/release.rst`).
+and routed databases in `make signoff`. Release 1.6 is commit f7d4c13. Its
+`make signoff` from an empty build in a clean clone with an empty HOME gave
+SIGNOFF PASS in the modes func, shift and capture (30 checks, lock and
+record among them), and every own check passed; a build of release 1.5 made
+beside it gave all 33 files equal (SPEF and GDS but for their dates), so
+the database and views are release 1.5's (`runs/signoff_1_6.rst`). The views of `make handoff` at that commit
+are the ones handed to the chip (`doc/release.rst`). Commits after it change
+only run records and documents.
 
 | Release | Commit | What it was |
 |---|---|---|
@@ -35,7 +39,7 @@ the ones handed to the chip (`doc/release.rst`).
 | 1.3 | 78efbe1 | the 1.2 layout with ECO 1, a fix in metal only (remaps at the fall of rst_sample_n) |
 | 1.4 | d033f76 | full-layer spin: ECO 1 in the RTL, power from 119.2 to 99.6 mW |
 | 1.5 | cd2f58f | full-layer spin: remaps at a fabric reset and at a realignment, chain rules of the floorplan check |
-| 1.6 | see `runs/signoff_1_6.rst` | release 1.5's design; the interface's pop window and output after a slip corrected |
+| 1.6 | f7d4c13 | release 1.5's design; the interface's pop window and output after a slip corrected |
 
 Release 1.3 still builds from its commit: `git checkout 78efbe1` and `make
 signoff` there rebuild the 1.2 database, apply ECO 1 and sign off both. The
@@ -44,21 +48,21 @@ CI; they run at that commit.
 
 ![layout](doc/images/signoff_routed.png)
 
-Signal routing of the release 1.5 database (supply grid hidden; the six
-SRAM macros are the dark blocks), drawn by flow/route_images.tcl from the
-build of run release_1_5.
+Signal routing of the release 1.5 and 1.6 database (supply grid hidden; the
+six SRAM macros are the dark blocks), drawn by flow/route_images.tcl from the
+build of run release_1_5; the build of run signoff_1_6 draws the same file.
 
 ## Status
 
-**SIGNOFF PASS** for release 1.5 at commit cd2f58f in the modes func, shift
+**SIGNOFF PASS** for release 1.6 at commit f7d4c13 in the modes func, shift
 and capture, with nothing pending: `make signoff` from an empty build in a
 clean clone (30 checks, lock, goals and record among them, and every own
-check, run signoff_1_5), and in the working area on its own build with
-`--record` (29 checks) and with `--release` (30 checks, run release_1_5).
-The two builds give the same final database and views. The table gives the
-specification's targets against the measured results of release 1.5, whose
-design release 1.6 keeps; `make signoff` of release 1.6 is in
-`runs/signoff_1_6.rst`.
+check) and `--release` on that build (30 checks), run signoff_1_6. Its
+database and views equal release 1.5's, which passed the same
+way at commit cd2f58f (run signoff_1_5) and in the working area with
+`--record` (29 checks) and `--release` (30 checks, run release_1_5). The
+table gives the specification's targets against the measured results of
+that database; the figures of run signoff_1_6 are the same.
 
 | Target | Limit | Measured (release 1.5) | Run | State |
 |---|---|---|---|---|
@@ -162,8 +166,9 @@ after are in `runs/power_measures.rst` and in the specification (Power).
 - DRC with the kit's extra rules and the density rules is not part of
   `make signoff` or of a release run of a block over 10,000 cells, because
   they take over half an hour on this die. They are run once on the GDS of
-  each release (run release_1_5 for this one): no marker from the main and
-  extra rules, and only density rules fail.
+  each release (run release_1_5 for this one; the GDS of release 1.6 is the
+  same layout): no marker from the main and extra rules, and only density
+  rules fail.
 - The block carries no metal fill, and each metal layer is under the kit's
   minimum density; from release 1.4 the global Activ density is under its
   35% too (AFil.g), most likely because the smaller clock buffers hold less Activ (not measured). Fill is left to the chip, for the reasons in the
@@ -209,14 +214,14 @@ slip_batch and the crossing check with reset arrival skew (`make
 rtl-cases`), the proofs of the surviving mutants (`make mutant-proofs`, SBY
 with Yices), the flow through global placement with its checks, `signoff
 run --early` on the placed database, the floorplan check and the four-state
-reset check. With the CI inputs of commit dae56dd, `.ci/run` passed in a
-clean clone with an empty HOME in 6 minutes, beside a flow.
+reset check. At commit f7d4c13, `.ci/run` passed in a clean clone with an
+empty HOME in 7 minutes, beside a sign-off run (`runs/signoff_1_6.rst`).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
 hand-off views, runs the whole sign-off, the project's own checks on the
 final database (the floorplan check also on the stitched one) and `make
-rtl-cases`, and fails if any part fails. In the clean clone of release 1.5
-it took 56 minutes from an empty build (`runs/signoff_1_5.rst`).
+rtl-cases`, and fails if any part fails. In the clean clone of release 1.6
+it took 57 minutes from an empty build (`runs/signoff_1_6.rst`).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, against
 which sign-off's `record` check holds later runs. Each stage reruns only when
 the content of its inputs changes, so after a change to one stage only that
